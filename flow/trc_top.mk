@@ -27,14 +27,14 @@ TOP_ENV := TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_S
 # run one OpenROAD stage with its log
 define top_stage
 	mkdir -p $(TOP_BUILD)/logs
-	$(TOP_ENV) openroad -exit -no_init $(1) > $(TOP_BUILD)/logs/$(2).log 2>&1 \
+	$(TOP_ENV) $(3) openroad -exit -no_init $(1) > $(TOP_BUILD)/logs/$(2).log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/logs/$(2).log; exit 1)
 	@echo "trc_top: $(2) done"
 endef
 
 .PHONY: top-placeholder top-synth top-floorplan top-pdn top-place top-scan top-repair \
   top-detail top-timing top-bumps top-early top-check top-clean top-cts top-global-route top-route \
-  top-gds top-netlist-check top-signoff top-all
+  top-gds top-netlist-check top-signoff top-all top-spef top-clock-report top-bank-current
 
 top-placeholder: $(TOP_BUILD)/placeholder/trc_channel.lef
 top-synth: $(TOP_BUILD)/synth.v
@@ -87,7 +87,7 @@ $(TOP_BUILD)/reports/placed_summary.txt: $(TOP_BUILD)/placed.odb $(TOP_FLOW_DIR)
 # clock tree, then setup and hold repair at the slow corner and hold repair at the fast one
 top-cts: $(TOP_BUILD)/cts_hold.odb
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb $(CHANNEL_LIB) $(TOP_FLOW_DIR)/trc_top_cts.tcl
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb $(CHANNEL_LIB) $(TOP_FLOW_DIR)/trc_top_cts.tcl $(TOP_FLOW_DIR)/trc_top_clock.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_cts.tcl,cts)
 
 $(TOP_BUILD)/cts_repair.odb: $(TOP_BUILD)/cts.odb $(TOP_FLOW_DIR)/trc_top_cts_repair.tcl
@@ -96,10 +96,14 @@ $(TOP_BUILD)/cts_repair.odb: $(TOP_BUILD)/cts.odb $(TOP_FLOW_DIR)/trc_top_cts_re
 $(TOP_BUILD)/cts_hold.odb: $(TOP_BUILD)/cts_repair.odb $(CHANNEL_FAST_LIB) $(TOP_FLOW_DIR)/trc_top_cts_hold.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_cts_hold.tcl,cts_hold)
 
-# global route with repair at the slow corner, then hold repair at the fast one in both modes
+# clock balance at global route, global route with repair at the slow corner, then hold repair at the
+# fast one in both modes
 top-global-route: $(TOP_BUILD)/global_route_shift.odb
 
-$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts_hold.odb $(TOP_FLOW_DIR)/trc_top_global_route.tcl
+$(TOP_BUILD)/clock_route.odb: $(TOP_BUILD)/cts_hold.odb $(TOP_FLOW_DIR)/trc_top_clock_route.tcl $(TOP_FLOW_DIR)/trc_top_clock.tcl
+	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_clock_route.tcl,clock_route)
+
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/clock_route.odb $(TOP_FLOW_DIR)/trc_top_global_route.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_global_route.tcl,global_route)
 	@grep -A12 "Final congestion report" $(TOP_BUILD)/logs/global_route.log | tail -3
 
@@ -117,7 +121,18 @@ $(TOP_BUILD)/detail_route.odb: $(TOP_BUILD)/global_route_shift.odb $(TOP_FLOW_DI
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_detail_route.tcl,detail_route)
 	@grep "Number of violations" $(TOP_BUILD)/logs/detail_route.log | tail -1
 
-$(TOP_BUILD)/fill.odb: $(TOP_BUILD)/detail_route.odb $(TOP_FLOW_DIR)/trc_top_fill.tcl
+# timing ECO on the routed database: setup at the slow corner, then hold at the fast one, each on the
+# parasitics extracted from the stage before
+$(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb $(TOP_FLOW_DIR)/trc_top_parasitics.tcl
+	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_parasitics.tcl,parasitics_$*,TOP_PARASITICS_STAGE=$*)
+
+$(TOP_BUILD)/eco_setup.odb: $(TOP_BUILD)/detail_route.spef $(TOP_FLOW_DIR)/trc_top_eco.tcl
+	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_eco.tcl,eco_setup,TOP_ECO_STEP=setup)
+
+$(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_setup.spef $(TOP_FLOW_DIR)/trc_top_eco.tcl
+	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_eco.tcl,eco_hold,TOP_ECO_STEP=hold)
+
+$(TOP_BUILD)/fill.odb: $(TOP_BUILD)/eco_hold.odb $(TOP_FLOW_DIR)/trc_top_fill.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_fill.tcl,fill)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/fill.odb $(TOP_FLOW_DIR)/trc_top_final.tcl
@@ -150,6 +165,24 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/klayout.lyt $(CHANNE
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/gds.log; rm -f $@; exit 1)
 	@if grep -v "DEF UNITS does not match reader DBU\|Matches GDS_ALLOW_EMPTY" $(TOP_BUILD)/logs/gds.log | grep -qi "warn\|error"; then \
 	  grep -i "warn\|error" $(TOP_BUILD)/logs/gds.log | head; rm -f $@; exit 1; fi
+
+# parasitics of the routed top, for the flat clock reports across both levels
+top-spef: $(TOP_BUILD)/final.spef
+
+# insertion, skew and cross-ratio arrivals over the partitions and the top at both corners, and the
+# bank stacks' current from the sign-off IR run
+CHANNEL_NETLIST ?= $(CHANNEL_VIEWS)/trc_channel.v
+CHANNEL_SPEF ?= $(CHANNEL_VIEWS)/trc_channel.spef
+top-clock-report: $(TOP_BUILD)/final.spef
+	@mkdir -p $(TOP_BUILD)/reports
+	@status=0; for corner in SS FF; do for report in top_clock_tree top_clock_cross_ratio; do \
+	  cd $(TOP_ROOT) && CLOCK_CORNER=$$corner CLOCK_TOP_NETLIST=$(TOP_BUILD)/final.v CLOCK_TOP_SPEF=$< \
+	    CLOCK_CHANNEL_NETLIST=$(CHANNEL_NETLIST) CLOCK_CHANNEL_SPEF=$(CHANNEL_SPEF) \
+	    openroad -exit -no_init scripts/$$report.tcl > $(TOP_BUILD)/reports/$${report}_$$corner.rpt 2>&1 || status=1; \
+	  tail -1 $(TOP_BUILD)/reports/$${report}_$$corner.rpt; done; done; exit $$status
+
+top-bank-current: $(TOP_BUILD)/final.odb
+	cd $(TOP_ROOT) && CHECK_DB=$< IR_DIR=$(TOP_BUILD)/signoff/ir openroad -exit -no_init scripts/top_bank_current.tcl
 
 top-all: top-gds top-netlist-check
 

@@ -84,7 +84,7 @@ proc mean_arrival {iterms} {
 proc delay_pin {iterm master name} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect [$iterm getNet]
   $iterm connect $net
@@ -98,7 +98,7 @@ proc delay_pin {iterm master name} {
 proc add_buffer {name master input_net x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output_net [odb::dbNet_create $block $name]
+  set output_net [odb::dbNet_create $block ${name}_out]
   $output_net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $output_net
@@ -193,10 +193,12 @@ proc partition_insertion {liberty_file} {
   return $insertion
 }
 
-# Delay the partitions' trunk until their registers meet the top's registers. Each delay buffer goes
-# ahead of the spine, beside the trunk buffer.
+# Delay the partitions' trunk until their registers meet the top's registers, less a lead. Each delay
+# buffer goes ahead of the spine, beside the trunk buffer. The partitions lead by 20 ps because their
+# clock scales less than the top's from SS to FF, where they come about 40 ps late when balanced at SS.
 proc balance_trunk {top_registers partition_pins insertion parasitics} {
   global delay_buffer balance_tolerance
+  set lead 20.0
   set block [ord::get_db_block]
   set spine_input [[$block findInst clock_spine] findITerm A]
   for {set step 1} {$step <= 12} {incr step} {
@@ -205,7 +207,7 @@ proc balance_trunk {top_registers partition_pins insertion parasitics} {
     set offset [expr {$top_arrival - $partition_registers}]
     puts [format "clock: top registers %.1f ps, partition registers %.1f ps, offset %.1f ps" \
       $top_arrival $partition_registers $offset]
-    if {$offset < $balance_tolerance} {
+    if {$offset < $lead + $balance_tolerance} {
       break
     }
     set delay [delay_pin $spine_input $delay_buffer $::balance_prefix$::balance_index]

@@ -39,10 +39,11 @@ if {[llength $partition_pins] != 4 || [llength $sram_pins] != 12} {
 
 # Build the register tree, clock gates and their registers included. The clock gates form a tree of
 # their own, whose leaves are kept to 40 um, because leaves of 130 um read 100 ps late at global route.
+# No dummy loads, which would be cells that drive nothing.
 clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 20 \
   -macro_clustering_size 4 -macro_clustering_max_diameter 40 \
-  -repair_clock_nets -apply_ndr none
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # Remove the tree builder's delay chains. It takes the clock gates for leaves and delays them to the
 # registers' latency, so the registers behind them, clk_h and clk_q come about 400 ps late. The
@@ -107,7 +108,7 @@ foreach iterm $sram_pins {
   set sram_feed [add_buffer clock_sram_feed$sram_index $trunk_buffer $feed $feed_x $feed_y]
   set sram_buffer [odb::dbInst_create $block [$best getMaster] clock_sram$sram_index]
   incr sram_index
-  set sram_net [odb::dbNet_create $block [$sram_buffer getName]]
+  set sram_net [odb::dbNet_create $block [$sram_buffer getName]_out]
   $sram_net setSigType CLOCK
   [$sram_buffer findITerm A] connect $sram_feed
   [$sram_buffer findITerm Y] connect $sram_net

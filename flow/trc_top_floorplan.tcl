@@ -106,20 +106,25 @@ set part_h_dbu [expr {round($part_h * $dbu)}]
 set channel [expr {$part_pitch - $part_w_dbu}]
 set die_w [expr {2 * $part_x0 + 3 * $part_pitch + $part_w_dbu}]
 
-# derive the macro row and the die height
-set macro_h [expr {max(round($map_h * $dbu), 2 * round($bank_h * $dbu))}]
+# Derive the bank stack, the macro row and the die height. The upper bank sits one SRAM grid step
+# clear of the lower one, because a wire to the upper bank's lowest pin broke M4 spacing to the lower
+# bank's obstruction when they abutted.
+set stack_pitch [snap_up [expr {$bank_h + 1.0}] $sram_grid]
+set macro_h [expr {max(round($map_h * $dbu), $stack_pitch + round($bank_h * $dbu))}]
 set macro_y [snap_up [expr {[um $part_y] + $part_h + $spine_band}] $sram_grid]
 set die_h [snap_up [expr {[um $macro_y] + [um $macro_h] + $north_band}] $row_h]
 puts [format "die %s x %s um: 4 partitions of %s, channels of %s, margins of %s" \
   [um $die_w] [um $die_h] [um $part_w_dbu] [um $channel] [um $part_x0]]
 
-# make the die and the rows; the core starts at the partitions' south edge
+# Make the die and the rows. The rows reach under the partitions, so that the result buses' port and
+# hold buffers can sit in the south band between the pins and the partitions' halo.
 set core_x0 [snap_up $core_margin $site_w]
 set core_x1 [expr {$die_w - $core_x0}]
-set core_y1 [expr {$die_h - [snap_up $core_margin $row_h]}]
+set core_y0 [snap_up $core_margin $row_h]
+set core_y1 [expr {$die_h - $core_y0}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [um $die_w] [um $die_h]] \
-  -core_area [list [um $core_x0] [um $part_y] [um $core_x1] [um $core_y1]]
+  -core_area [list [um $core_x0] [um $core_y0] [um $core_x1] [um $core_y1]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # place a macro and fix it
@@ -141,7 +146,7 @@ for {set c 0} {$c < 4} {incr c} {
   set bank_x [snap_up [expr {[um $map_x] + $map_w + $logic_gap}] $site_w]
   place_fixed [lindex $maps $c] $map_x $macro_y MY
   place_fixed [lindex $banks [expr {2 * $c}]] $bank_x $macro_y R0
-  place_fixed [lindex $banks [expr {2 * $c + 1}]] $bank_x [expr {$macro_y + round($bank_h * $dbu)}] R0
+  place_fixed [lindex $banks [expr {2 * $c + 1}]] $bank_x [expr {$macro_y + $stack_pitch}] R0
 }
 
 # Cut rows under halos and drop those under 14 um, because the tap inserter leaves such rows without taps.

@@ -9,38 +9,12 @@ set_thread_count $::env(NUM_CORES)
 repair_tie_fanout -separation 2 [get_lib_pins TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 2 [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
 
-# Find the result buses' ports, which face their partition pins across the 5 um south margin. They keep no
-# buffer: the partition registers them at its pins, and a buffer would have to sit north of the partition,
-# which took each bit on a 200 um detour at 45% of the cycle.
-set block [ord::get_db_block]
-set facing {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
-    continue
-  }
-  set iterm [lindex [$net getITerms] 0]
-  set port_box [$bterm getBBox]
-  set pin_box [$iterm getBBox]
-  set distance [expr {abs([$port_box xMin] - [$pin_box xMin]) + abs([$port_box yMin] - [$pin_box yMin])}]
-  if {[[[$iterm getInst] getMaster] getName] eq "trc_channel" && $distance < 20 * [$block getDbUnitsPerMicron]} {
-    lappend facing $net
-  }
-}
-puts "[llength $facing] ports face a partition pin and keep no buffer"
-
-# Buffer every other port before placement. A buffer that the resizer puts on a port's net later names
-# the port's side anew and leaves the port's name on the inner net, which write_verilog then joins to the
+# Buffer every port before placement. A buffer that the resizer puts on a port's net later names the
+# port's side anew and leaves the port's name on the inner net, which write_verilog then joins to the
 # port. Free test_mode and scan_en for this, because buffer_ports skips inputs under case analysis.
-foreach net $facing {
-  $net setDoNotTouch 1
-}
 unset_case_analysis [get_ports {test_mode scan_en}]
 buffer_ports -inputs -outputs
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-foreach net $facing {
-  $net setDoNotTouch 0
-}
 
 # Place at a high target density, because the top's logic fills a tenth of its rows and
 # should stay next to the SRAM pins and ports that it serves.

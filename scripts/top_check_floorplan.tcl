@@ -47,15 +47,17 @@ set banks [macros_of fakeram_256x64]
 check [expr {[llength $partitions] == 4 && [llength $maps] == 4 && [llength $banks] == 8}] \
   "4 partitions, 4 probe maps and 8 banks ([llength $partitions], [llength $maps], [llength $banks])"
 
-# Partitions: one row in R0 on the core's south edge, west to east in channel order, channels of 12 um at most
+# Partitions: one row in R0 along the south edge, above the band of port buffer rows, west to east in
+# channel order, channels of 12 um at most
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set part_w [[[lindex $partitions 0] getMaster] getWidth]
+set first_y [[[lindex $partitions 0] getBBox] yMin]
 set previous ""
 foreach part $partitions {
   set box [$part getBBox]
-  check [expr {[$part getOrient] eq "R0" && [$box yMin] == [$core yMin]}] \
-    "[$part getName] in R0 on the core's south edge at x [um [$box xMin]], y [um [$box yMin]]"
+  check [expr {[$part getOrient] eq "R0" && [$box yMin] == $first_y && [$box yMin] > [$core yMin] && [$box yMin] <= 6 * $dbu}] \
+    "[$part getName] in R0 along the south edge at x [um [$box xMin]], y [um [$box yMin]]"
   if {$previous ne ""} {
     set channel [expr {[$box xMin] - [[$previous getBBox] xMax]}]
     check [expr {$channel > 0 && $channel <= 12 * $dbu}] "channel west of [$part getName]: [um $channel] um"
@@ -81,7 +83,9 @@ for {set c 0} {$c < [llength $partitions]} {incr c} {
     "channel $c: probe map in MY, banks in R0"
   check [expr {[$map_box xMin] >= [$part_box xMin] && [$lower xMax] <= [$part_box xMax] && [$map_box yMin] >= [$part_box yMax]}] \
     "channel $c: SRAMs above the partition's span"
-  check [expr {[$upper xMin] == [$lower xMin] && [$upper yMin] == [$lower yMax]}] "channel $c: banks stacked"
+  set stack_gap [expr {[$upper yMin] - [$lower yMax]}]
+  check [expr {[$upper xMin] == [$lower xMin] && $stack_gap > 0 && $stack_gap <= 2 * $dbu}] \
+    "channel $c: banks stacked [um $stack_gap] um apart"
   set gap [expr {[$lower xMin] - [$map_box xMax]}]
   check [expr {$gap >= 20 * $dbu && $gap <= 30 * $dbu}] "channel $c: [um $gap] um of logic between probe map and banks"
 }

@@ -29,6 +29,21 @@ foreach bterm [$block getBTerms] {
 }
 puts "$ports connected ports checked for their net's name"
 
+# No cell shares a name with a net, which Verilog does not allow
+set nets [dict create]
+foreach net [$block getNets] {
+  dict set nets [$net getName] 1
+}
+set clashes 0
+foreach inst [$block getInsts] {
+  if {[dict exists $nets [$inst getName]]} {
+    puts "FAIL cell [$inst getName] has the name of a net"
+    incr clashes
+  }
+}
+incr failed $clashes
+puts "[dict size $nets] net names checked against the cells' names"
+
 # Every logic cell drives something, so that no dead tie or buffer is left
 set cells 0
 foreach inst [$block getInsts] {
