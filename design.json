@@ -95,7 +95,8 @@
       "+test=collision",
       "+test=registers",
       "+test=basic",
-      "+test=boundaries"
+      "+test=boundaries",
+      "+test=clocking"
     ]
   },
   "spec": "doc/specification.rst",

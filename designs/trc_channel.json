@@ -87,7 +87,8 @@
       "+test=collision",
       "+test=registers",
       "+test=basic",
-      "+test=boundaries"
+      "+test=boundaries",
+      "+test=clocking"
     ]
   },
   "spec": "doc/specification.rst",

@@ -106,3 +106,9 @@ built = "build/channel/views/trc_channel.lef"
 [[rebuilt]]
 committed = "views/trc_channel_*.lib"
 built = "build/channel/views/trc_channel_*.lib"
+
+# Coverage of the bench
+[[coverage.exclude]]
+module = "trc_channel_control"
+text = ["default: begin"]
+reason = "the capture state register holds only the six named codes, and no input leads to another"

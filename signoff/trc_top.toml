@@ -76,3 +76,9 @@ reason = "the flow swaps every flop for its scan twin and stitches the top's thr
 synth = "build/top/synth.v"
 odb = "build/top/final.odb"
 gds = "build/top/final.gds"
+
+# Coverage of the bench
+[[coverage.exclude]]
+module = "trc_channel_control"
+text = ["default: begin"]
+reason = "the capture state register holds only the six named codes, and no input leads to another"

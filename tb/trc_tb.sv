@@ -75,8 +75,17 @@ module trc_tb;
   logic m_axis_tlast;
   logic [1:0] m_axis_tuser;
 
-  // scan, held off
+  // scan, held off except test_mode
   logic [14:0] scan_out;
+  logic test_mode = 1'b0;
+  logic test_mode_set = 1'b0;
+
+  // Change test_mode while clk_core is low, so that the root clock mux passes no partial pulse. The evaluation
+  // scoreboard then treats each request as one that no clock edge samples.
+  always @(negedge clk_core) begin
+    test_mode = test_mode_set;
+    u_eval.clock_held = test_mode_set;
+  end
 
   trc_tb_clock u_clock (
     .rst_n(rst_n),
@@ -93,7 +102,7 @@ module trc_tb;
     .scan_clk(1'b0),
     .rst_n(rst_n),
     .core_rst_n(core_rst_n),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(15'd0),
     .scan_out(scan_out),
@@ -212,6 +221,7 @@ module trc_tb;
     `include "trc_tb_resets.svh"
     `include "trc_tb_registers.svh"
     `include "trc_tb_boundary.svh"
+    `include "trc_tb_clocking.svh"
   endclass
 
   trc_tb_run run;
@@ -262,6 +272,7 @@ module trc_tb;
       "registers": run.test_registers();
       "basic": run.test_basic();
       "boundaries": run.test_boundaries();
+      "clocking": run.test_clocking();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     run.finish_run();

@@ -136,8 +136,86 @@
         if (channel != 2 || lane != 0) blocked_lane(channel, lane, 80);
       end
     end
+
+    // only the flushed word held back, in each lane
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      held_flush(channel, 0);
+      held_flush(channel, 1);
+    end
     check_scratch("after the overload of every lane");
   endtask
+
+  // Capture random steps whose last partial word falls to the lane, let every whole word reach the banks,
+  // then block the lane's bank and stop. The flushed word cannot be written, so the capture stays in CAPTURE.
+  task held_flush(input int channel, input int lane);
+    logic [127:0] data [16];
+    int bits;
+    int steps;
+    longint first_edge;
+    longint last_edge;
+
+    register_write(channel_address(channel, OFFSET_MAP_LENGTH), 32'd1);
+    register_write(channel_address(channel, OFFSET_WINDOW_BASE), 32'd0);
+    register_write(channel_address(channel, OFFSET_WINDOW_LENGTH), 32'd384);
+    write_entry(channel, 0, (128'd1 << probe_bits) - 128'd1);
+
+    // pick the step count from the record lengths
+    bits = 0;
+    steps = 0;
+    for (int step = 0; step < 16 && steps == 0; step++) begin
+      data[step] = {$urandom(), $urandom(), $urandom(), $urandom()};
+      expected_vectors[step] = data[step][71:0] & probe_mask(probe_bits);
+      bits += record_bits(expected_vectors[step], (step == 0) ? 72'd0 : expected_vectors[step - 1], probe_bits);
+      if (step >= 3 && bits % 64 != 0 && (bits / 64) % 2 == lane) steps = step + 1;
+    end
+    if (steps == 0) begin
+      fail($sformatf("channel %0d: no step count in 16 puts the flushed word in lane %0d", channel, lane));
+      return;
+    end
+
+    register_write(channel_address(channel, OFFSET_CONTROL), COMMAND_START, RESPONSE_OKAY, "start capture");
+    for (int step = 0; step < steps; step++) begin
+      res_valid_set[channel] = 1'b1;
+      res_data_set[channel] = data[step];
+      core_cycles(1);
+    end
+    idle_results();
+    core_cycles(40);
+    u_eval.flood_bank = 2 * channel + lane;
+    u_eval.traffic_mode = TRAFFIC_FLOOD;
+    core_cycles(4);
+    register_write(channel_address(channel, OFFSET_CONTROL), COMMAND_STOP, RESPONSE_OKAY, "stop capture");
+    for (int poll = 0; poll < 3; poll++) begin
+      check_state(channel, STATE_CAPTURE, $sformatf("while the flushed word waits for lane %0d's bank", lane));
+    end
+    u_eval.traffic_mode = TRAFFIC_OFF;
+    u_eval.drain();
+
+    wait_state(channel, STATE_DONE, 100, "after the flushed word was written", 4'b0001 << STATE_CAPTURE);
+    check_flags(channel, 4'b0000, "after the flushed word was written");
+    check_counts(channel, steps, (bits + 63) / 64, "after the flushed word was written");
+    readback_check(channel, steps, $sformatf("after the flushed word waited in lane %0d", lane), first_edge, last_edge);
+    note($sformatf("channel %0d: %0d steps, flushed word %0d held in lane %0d", channel, steps, bits / 64, lane));
+  endtask
+
+  // Return the step that completes the first word for which the lane has no room while its bank is blocked:
+  // the lane sends its first words to the holding buffer until its credits run out, then fills its FIFO.
+  function int lost_step(input int lane, input int sent);
+    int bits;
+    int lane_words;
+    bits = 0;
+    lane_words = 0;
+    for (int step = 0; step < sent; step++) begin
+      bits += record_bits(expected_vectors[step], (step == 0) ? 72'd0 : expected_vectors[step - 1], probe_bits);
+      for (int word = 0; word < bits / 64; word++) begin
+        if (word % 2 == lane && word / 2 >= lane_words) begin
+          lane_words = word / 2 + 1;
+          if (lane_words > LANE_WORDS + HOLD_WORDS) return step;
+        end
+      end
+    end
+    return sent;
+  endfunction
 
   // Send random steps while evaluation traffic blocks one lane's bank, with one map entry that keeps the
   // lowest P bits. Eight steps fit and end on a stop, eighty end on a lost step.
@@ -195,6 +273,10 @@
     if (words != (bits + 63) / 64) begin
       fail($sformatf("channel %0d: WORD_COUNT %0d for %0d steps of %0d bits, expected %0d", channel, words, steps, bits,
                      (bits + 63) / 64));
+    end
+    if (sent >= 80 && steps != lost_step(lane, sent)) begin
+      fail($sformatf("channel %0d: STEP_COUNT %0d with lane %0d blocked, expected %0d, the first step that completes a word beyond the lane's %0d",
+                     channel, steps, lane, lost_step(lane, sent), LANE_WORDS + HOLD_WORDS));
     end
     readback_check(channel, steps, $sformatf("after lane %0d was blocked", lane), first_edge, last_edge);
     note($sformatf("channel %0d lane %0d blocked: %0d of %0d steps, %0d words", channel, lane, steps, sent, words));

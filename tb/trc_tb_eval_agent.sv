@@ -34,6 +34,7 @@ module trc_tb_eval_agent (
   } pending_t;
 
   bit checking = 1'b0;
+  bit clock_held = 1'b0;
   int traffic_mode = TRAFFIC_OFF;
   int flood_bank = 0;
   int random_channel = -1;
@@ -140,13 +141,13 @@ module trc_tb_eval_agent (
       end
     end
 
-    // request at this edge, ignored from L to E
+    // request at this edge, ignored from L to E and while test_mode holds the clock
     slot = int'(this_edge % BOUND_CYCLES);
     if (history[slot] >= 0) begin
       in_window[history[slot]]--;
     end
     history[slot] = -1;
-    if (eval_req_valid && !port_reset) begin
+    if (eval_req_valid && !port_reset && !clock_held) begin
       bank = int'(eval_req_addr[10:8]);
       history[slot] = bank;
       in_window[bank]++;

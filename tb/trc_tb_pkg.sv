@@ -52,6 +52,8 @@ package trc_tb_pkg;
   localparam int EVAL_LATENCY = 4;
   localparam int BOUND_ACCESSES = 12;
   localparam int BOUND_CYCLES = 36;
+  localparam int LANE_WORDS = 8;
+  localparam int HOLD_WORDS = 4;
 
   // bench timing, in ns from a rising edge
   localparam real DRIVE_DELAY = 0.1;
