@@ -46,6 +46,10 @@ Chains 0 to 2 are the top's own chains on the ``clk_core``, ``clk_h`` and
 ``clk_q`` trees. Chain ``3 + 3c + k`` is chain ``k`` of channel ``c``, with
 ``k`` ordered the same way.
 
+``test_mode`` changes only while ``clk_core`` and ``scan_clk`` are both low.
+While it is 1, ``clk_core`` is ignored, and the block serves no request on any
+port.
+
 Result buses (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -276,6 +280,11 @@ reset but ``rst_n`` touches the dividers, so the phase of ``clk_h`` and
 during a readback, the readback goes on: its bank reader drops the reads that
 were in flight and issues them again after release, and the stream still ends
 after the latched STEP_COUNT.
+
+The register port does not see ``core_rst_n``. A start capture whose ``bvalid``
+is launched while ``core_rst_n`` is asserted, or before the fourth ``clk_core``
+edge after E, is answered with OKAY but leaves the channel in IDLE. Send a
+start only after that edge, and read STATUS to see that it was taken.
 
 Evaluation bound
 ----------------

@@ -57,7 +57,7 @@ module trc_register_port
 
   // clk_h edges from the edge that launches a start or stop on the control
   // bus to the edge that launches bvalid, set to the partition's latency
-  localparam int CTL_ARM_LATENCY = 3;
+  localparam int CTL_ARM_LATENCY = 4;
 
   localparam logic [31:0] ID_VALUE = 32'h5452_4301;
   localparam logic [1:0] RESPONSE_OKAY = 2'd0;
@@ -105,6 +105,11 @@ module trc_register_port
   logic [CHANNELS-1:0][8:0] window_length_stored;
   logic [CHANNELS-1:0] window_error;
   logic [CHANNELS-1:0][1:0] channel_state;
+  logic [CHANNELS-1:0][1:0] partition_state;
+  logic [CHANNELS-1:0] partition_overflow;
+  logic [CHANNELS-1:0] partition_mask_overflow;
+  logic [CHANNELS-1:0][STEP_COUNT_BITS-1:0] partition_step_count;
+  logic [CHANNELS-1:0][WORD_COUNT_BITS-1:0] partition_word_count;
 
   logic [31:0] strobe_mask;
   logic write_map;
@@ -133,15 +138,25 @@ module trc_register_port
   logic [RESULT_BITS-1:0] map_selected;
   logic [31:0] map_word;
 
+  // Register the partitions' state, flags and counts before any logic. They leave the partitions'
+  // clk_h and clk_q registers, which the partitions' timing views can only show against clk_core.
+  always_ff @(posedge clk) begin
+    partition_state <= ctl_state;
+    partition_overflow <= ctl_overflow;
+    partition_mask_overflow <= ctl_mask_overflow;
+    partition_step_count <= desc_step_count;
+    partition_word_count <= desc_word_count;
+  end
+
   // combine the partition state with the readback state
   always_comb begin
     for (int index = 0; index < CHANNELS; index++) begin
       if (readback_busy && readback_channel == 2'(index)) begin
         channel_state[index] = STATE_READBACK;
-      end else if (ctl_state[index] == STATE_DONE && consumed[index]) begin
+      end else if (partition_state[index] == STATE_DONE && consumed[index]) begin
         channel_state[index] = STATE_IDLE;
       end else begin
-        channel_state[index] = ctl_state[index];
+        channel_state[index] = partition_state[index];
       end
       channel_unread[index] = channel_state[index] != STATE_IDLE;
     end
@@ -222,8 +237,8 @@ module trc_register_port
     end else if (read_register) begin
       case (read_offset)
         OFFSET_STATUS: begin
-          register_value = {24'd0, window_error[read_channel], collision[read_channel], ctl_mask_overflow[read_channel],
-                            ctl_overflow[read_channel], 2'd0, channel_state[read_channel]};
+          register_value = {24'd0, window_error[read_channel], collision[read_channel], partition_mask_overflow[read_channel],
+                            partition_overflow[read_channel], 2'd0, channel_state[read_channel]};
         end
         OFFSET_MAP_LENGTH: register_value = 32'(map_length[read_channel]);
         OFFSET_WINDOW_BASE: register_value = 32'({window_base_stored[read_channel], 1'b0});
@@ -232,14 +247,14 @@ module trc_register_port
           if (readback_busy && readback_channel == read_channel) begin
             register_value = 32'(readback_step_total);
           end else begin
-            register_value = 32'(desc_step_count[read_channel]);
+            register_value = 32'(partition_step_count[read_channel]);
           end
         end
         OFFSET_WORD_COUNT: begin
           if (readback_busy && readback_channel == read_channel) begin
             register_value = 32'(readback_word_total);
           end else begin
-            register_value = 32'(desc_word_count[read_channel]);
+            register_value = 32'(partition_word_count[read_channel]);
           end
         end
         default: register_value = '0;
