@@ -282,7 +282,7 @@ were in flight and issues them again after release, and the stream still ends
 after the latched STEP_COUNT.
 
 The register port does not see ``core_rst_n``. A start capture whose ``bvalid``
-is launched while ``core_rst_n`` is asserted, or before the fourth ``clk_core``
+is launched while ``core_rst_n`` is asserted, or before the seventh ``clk_core``
 edge after E, is answered with OKAY but leaves the channel in IDLE. Send a
 start only after that edge, and read STATUS to see that it was taken.
 

@@ -212,6 +212,15 @@ module trc_tb;
     axil_bvalid_before = s_axil_bvalid === 1'b1;
   end
 
+  // Record edge E of the last core_rst_n pulse, the first edge that samples it high.
+  longint core_release_edge = 0;
+  logic core_rst_n_before = 1'b0;
+
+  always @(posedge sample_core) begin
+    if (core_rst_n === 1'b1 && !core_rst_n_before) core_release_edge = u_clock.edges + 1;
+    core_rst_n_before = core_rst_n === 1'b1;
+  end
+
   // Keep the tests as class methods, which Verilator compiles one by one instead of inlining every task
   // into the initial process.
   class trc_tb_run;

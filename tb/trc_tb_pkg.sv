@@ -55,6 +55,9 @@ package trc_tb_pkg;
   localparam int LANE_WORDS = 8;
   localparam int HOLD_WORDS = 4;
 
+  // last edge after E whose start capture bvalid still comes with a lost start
+  localparam int START_LOST_AFTER_RELEASE = 6;
+
   // bench timing, in ns from a rising edge
   localparam real DRIVE_DELAY = 0.1;
   localparam real APPLY_DELAY = 0.2;

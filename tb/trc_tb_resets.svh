@@ -30,6 +30,63 @@
     u_eval.issue(write, bank, address, data, at_edge, tag);
   endtask
 
+  // Place the bvalid of a start capture at edge E + offset of a core_rst_n pulse, and check the state that
+  // follows. The register port does not see core_rst_n, so a start that reaches the partition before its
+  // reset has ended is lost with OKAY. The write is issued on a clk_h edge, as in start_latency, and the
+  // pulse is moved by one clk_core cycle to reach the other phase of E.
+  task start_around_release(input int channel, input int latency, input int offset, input int expected);
+    int response;
+    int early;
+    int wait_cycles;
+    logic [31:0] status;
+    longint base;
+
+    early = ((latency - RESET_CORE_CYCLES - 1 - offset) % 2 + 2) % 2;
+    wait_cycles = offset + RESET_CORE_CYCLES + 1 + early - latency;
+    while (wait_cycles < 0) begin
+      early += 2;
+      wait_cycles += 2;
+    end
+    h_cycles(1);
+    base = u_clock.edges;
+    fork
+      begin
+        if (wait_cycles > 0) core_cycles(wait_cycles);
+        u_master.write(channel_address(channel, OFFSET_CONTROL), COMMAND_START, response);
+      end
+      begin
+        if (early > 0) core_cycles(early);
+        pulse_core_reset();
+      end
+    join
+    expect_response(response, RESPONSE_OKAY, $sformatf("start capture with bvalid at E + %0d", offset));
+    if (axil_bvalid_edge - core_release_edge != offset) begin
+      fail($sformatf("channel %0d: bvalid of the start launched at E + %0d, the bench aimed at E + %0d", channel,
+                     axil_bvalid_edge - core_release_edge, offset));
+    end
+    core_cycles(20);
+    read_status(channel, status);
+    if (int'(status[1:0]) != expected) begin
+      fail($sformatf("channel %0d: state %s after a start with bvalid at E + %0d (E at edge %0d), expected %s", channel,
+                     state_name(int'(status[1:0])), offset, core_release_edge, state_name(expected)));
+    end
+    if (status[1:0] == 2'(STATE_CAPTURE)) begin
+      register_write(channel_address(channel, OFFSET_CONTROL), COMMAND_STOP, RESPONSE_OKAY, "stop capture");
+      wait_state(channel, STATE_DONE, 100, "after a start beside core_rst_n", 4'b0001 << STATE_CAPTURE);
+    end
+  endtask
+
+  // Measure the edges from a write issued on a clk_h edge to the bvalid of its start capture.
+  task start_latency(input int channel, output int latency);
+    longint issue;
+    h_cycles(1);
+    issue = u_clock.edges;
+    register_write(channel_address(channel, OFFSET_CONTROL), COMMAND_START, RESPONSE_OKAY, "start capture");
+    latency = int'(axil_bvalid_edge - issue);
+    register_write(channel_address(channel, OFFSET_CONTROL), COMMAND_STOP, RESPONSE_OKAY, "stop capture");
+    wait_state(channel, STATE_DONE, 100, "after a start and stop", 4'b0001 << STATE_CAPTURE);
+  endtask
+
   task test_core_reset();
     longint start;
     longint reads_before;
@@ -164,6 +221,17 @@
     u_eval.traffic_mode = TRAFFIC_OFF;
     u_eval.drain();
     check_scratch("after core_rst_n");
+
+    // start captures with bvalid inside the pulse, and at the last edge that loses them and the first that does not
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      int latency;
+      start_latency(channel, latency);
+      start_around_release(channel, latency, -2, STATE_IDLE);
+      start_around_release(channel, latency, START_LOST_AFTER_RELEASE, STATE_IDLE);
+      start_around_release(channel, latency, START_LOST_AFTER_RELEASE + 1, STATE_CAPTURE);
+    end
+    note($sformatf("start captures checked on every channel with bvalid at E - 2 and E + %0d (lost) and E + %0d (taken)",
+                   START_LOST_AFTER_RELEASE, START_LOST_AFTER_RELEASE + 1));
   endtask
 
   task test_axil_reset();
