@@ -11,7 +11,8 @@ include flow/trc_channel.mk
 include flow/trc_top.mk
 
 .PHONY: help ci mutants-channel handoff-views model-test cases check-cases bench bench-top bench-channel mutants coverage \
-  early early-top fourstate signoff
+  coverage-top coverage-channel \
+  early early-top fourstate scan-flush vt-share signoff
 
 help:
 	@echo "make ci          checks run on every landing (see .ci/run)"
@@ -47,8 +48,13 @@ mutants-top:
 mutants-channel:
 	signoff run signoff/trc_channel.toml -j $(CORES) --only design,bench,mutants --out build/signoff/mutants_channel
 
-coverage:
+coverage: coverage-top coverage-channel
+
+coverage-top:
 	signoff run signoff/trc_top.toml -j $(CORES) --only design,bench,coverage --out build/signoff/coverage_top
+
+coverage-channel:
+	signoff run signoff/trc_channel.toml -j $(CORES) --only design,bench,coverage --out build/signoff/coverage_channel
 
 # constraints of the top on its netlist synthesized against the committed partition views
 early-top:
@@ -68,8 +74,20 @@ early: channel-ci early-top
 fourstate:
 	scripts/run_fourstate.sh
 
+# scan shift through every chain of the final databases of both levels
+scan-flush: $(CHANNEL_BUILD)/9_final.odb $(TOP_BUILD)/final.odb
+	scripts/run_scan_flush.sh --build build/scan/final --chain-list $(CHANNEL_BUILD)/trc_channel_scan_chains.txt \
+	  $(CHANNEL_BUILD)/9_final.odb trc_channel 3
+	scripts/run_scan_flush.sh --build build/scan/final --netlist $(CHANNEL_BUILD)/9_final.odb \
+	  $(TOP_BUILD)/final.odb trc_top 15
+
+# Vt share and utilization of both levels' final databases
+vt-share: $(CHANNEL_BUILD)/9_final.odb $(TOP_BUILD)/final.odb
+	set -o pipefail; CHECK_DB=$(CHANNEL_BUILD)/9_final.odb openroad -exit -no_init scripts/vt_share.tcl | grep vt_share
+	set -o pipefail; CHECK_DB=$(TOP_BUILD)/final.odb openroad -exit -no_init scripts/vt_share.tcl | grep vt_share
+
 # checks of every landing
-ci: model-test check-cases bench mutants fourstate channel-ci early-top
+ci: model-test check-cases bench mutants coverage fourstate channel-ci early-top
 
 # every check on every level, from the sources
 signoff: model-test check-cases fourstate channel-signoff top-signoff

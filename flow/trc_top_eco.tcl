@@ -16,7 +16,9 @@ source [file join [file dirname [info script]] trc_top_constrain.tcl]
 set_thread_count $::env(NUM_CORES)
 
 # Read the routed wires' parasitics, extracted in a session of their own, because extraction drops the
-# router's patches from the database
+# router's patches from the database. Nets that the repair changes fall back to placement estimates,
+# not to wire load models.
+estimate_parasitics -placement
 read_spef $top_build/$input.spef
 report_worst_slack -max
 report_worst_slack -min
