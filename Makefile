@@ -9,6 +9,7 @@ $(shell python3 scripts/keep_dates.py)
 
 include flow/trc_channel.mk
 include flow/trc_top.mk
+include flow/trc_flat.mk
 
 .PHONY: help ci mutants-channel handoff-views model-test cases check-cases bench bench-top bench-channel mutants coverage \
   coverage-top coverage-channel \
@@ -90,4 +91,5 @@ vt-share: $(CHANNEL_BUILD)/9_final.odb $(TOP_BUILD)/final.odb
 ci: model-test check-cases bench mutants coverage fourstate channel-ci early-top
 
 # every check on every level, from the sources
-signoff: model-test check-cases fourstate channel-signoff top-signoff
+signoff: model-test check-cases fourstate channel-signoff top-signoff flat-timing flat-clock-report scan-flush vt-share \
+  top-bank-current

@@ -169,17 +169,8 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/klayout.lyt $(CHANNE
 # parasitics of the routed top, for the flat clock reports across both levels
 top-spef: $(TOP_BUILD)/final.spef
 
-# insertion, skew and cross-ratio arrivals over the partitions and the top at both corners, and the
-# bank stacks' current from the sign-off IR run
-CHANNEL_NETLIST ?= $(CHANNEL_VIEWS)/trc_channel.v
-CHANNEL_SPEF ?= $(CHANNEL_VIEWS)/trc_channel.spef
-top-clock-report: $(TOP_BUILD)/final.spef
-	@mkdir -p $(TOP_BUILD)/reports
-	@status=0; for corner in SS FF; do for report in top_clock_tree top_clock_cross_ratio; do \
-	  cd $(TOP_ROOT) && CLOCK_CORNER=$$corner CLOCK_TOP_NETLIST=$(TOP_BUILD)/final.v CLOCK_TOP_SPEF=$< \
-	    CLOCK_CHANNEL_NETLIST=$(CHANNEL_NETLIST) CLOCK_CHANNEL_SPEF=$(CHANNEL_SPEF) \
-	    openroad -exit -no_init scripts/$$report.tcl > $(TOP_BUILD)/reports/$${report}_$$corner.rpt 2>&1 || status=1; \
-	  tail -1 $(TOP_BUILD)/reports/$${report}_$$corner.rpt; done; done; exit $$status
+# insertion, skew and cross-ratio arrivals across both levels (flow/trc_flat.mk)
+top-clock-report: flat-clock-report
 
 top-bank-current: $(TOP_BUILD)/final.odb
 	cd $(TOP_ROOT) && CHECK_DB=$< IR_DIR=$(TOP_BUILD)/signoff/ir openroad -exit -no_init scripts/top_bank_current.tcl

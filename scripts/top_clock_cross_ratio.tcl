@@ -1,6 +1,8 @@
 # trc_top cross-ratio clock arrivals across the partitions and the top
 
+set flat_divider_clocks 1
 source scripts/top_clock_session.tcl
+collect_clock_arrivals
 
 set difference_limit 100.0
 set failures 0
@@ -18,6 +20,18 @@ proc arrival_at {pin clock side} {
     }
   } else {
     set inst [get_full_name [$pin instance]]
+    if {![dict exists $register_clock_pin $inst]
+        || ![dict exists $register_arrivals [dict get $register_clock_pin $inst] $clock]} {
+      # take a clock gate that all_registers leaves out at the input that the clock reaches
+      foreach input [get_pins -quiet -of_objects [$pin instance] -filter "direction == input"] {
+        set found [clock_arrivals [lindex [$input vertices] 0]]
+        if {[dict exists $found [list $clock min]] && [dict exists $found [list $clock max]]} {
+          dict set register_clock_pin $inst [get_full_name $input]
+          dict set register_arrivals [get_full_name $input] $clock \
+            [list [dict get $found [list $clock min]] [dict get $found [list $clock max]]]
+        }
+      }
+    }
     if {![dict exists $register_clock_pin $inst]} {
       stop "[get_full_name $pin] is on no register"
     }
@@ -32,43 +46,40 @@ proc arrival_at {pin clock side} {
 
 # Every timed path between two clocks: two ratios, or one ratio from two dividers. Setup sets the late
 # launch against the early capture, and hold the early launch against the late capture. Paths from or
-# to a port count at the register that its budget refers to.
+# to a port count at the register that its budget refers to. One search for each launch clock finds its
+# paths to every other clock.
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 set counts {}
+set overall 0.0
 puts [format "%-5s %-12s %-12s %8s %8s %8s  %s -> %s" check launch capture launch capture diff startpoint endpoint]
 foreach launch $clocks {
-  foreach capture $clocks {
-    if {$launch eq $capture} {
-      continue
-    }
-    foreach check {setup hold} side {max min} launch_side {late early} capture_side {early late} {
-      set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $side \
-        -group_path_count 1000000 -endpoint_path_count 1000000 -unique_paths_to_endpoint]
-      set seen {}
-      set worst 0.0
-      foreach path $paths {
-        set start_pin [[[$path path] start_path] pin]
-        set end_pin [$path pin]
-        lassign [arrival_at $start_pin $launch $launch_side] start_reference launch_time
-        lassign [arrival_at $end_pin $capture $capture_side] end_reference capture_time
-        set key "$start_reference $end_reference"
-        if {[dict exists $seen $key]} {
-          continue
-        }
-        dict set seen $key 1
-        set difference [expr {$capture_time - $launch_time}]
-        set worst [expr {max($worst, abs($difference))}]
-        set mark [expr {abs($difference) > $difference_limit ? "FAIL " : ""}]
-        if {$mark ne "" || abs($difference) > 0.8 * $difference_limit} {
-          puts [format "%s%-5s %-12s %-12s %8.1f %8.1f %8.1f  %s -> %s" $mark $check $launch $capture $launch_time \
-            $capture_time $difference [get_full_name $start_pin] [get_full_name $end_pin]]
-        }
-        if {$mark ne ""} {
-          incr failures
-        }
+  set others [lsearch -all -inline -not -exact $clocks $launch]
+  foreach check {setup hold} side {max min} launch_side {late early} capture_side {early late} {
+    set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $others] -path_delay $side \
+      -group_path_count 1000000 -endpoint_path_count 1000000 -unique_paths_to_endpoint]
+    set seen {}
+    foreach path $paths {
+      set capture [get_name [get_property $path endpoint_clock]]
+      set start_pin [get_property $path startpoint]
+      set end_pin [get_property $path endpoint]
+      lassign [arrival_at $start_pin $launch $launch_side] start_reference launch_time
+      lassign [arrival_at $end_pin $capture $capture_side] end_reference capture_time
+      set key "$check $launch $capture"
+      if {[dict exists $seen $key "$start_reference $end_reference"]} {
+        continue
       }
-      if {[dict size $seen]} {
-        dict set counts "$check $launch $capture" [list [dict size $seen] $worst]
+      dict set seen $key "$start_reference $end_reference" 1
+      set difference [expr {$capture_time - $launch_time}]
+      set worst [expr {[dict exists $counts $key] ? [lindex [dict get $counts $key] 1] : 0.0}]
+      dict set counts $key [list [dict size [dict get $seen $key]] [expr {max($worst, abs($difference))}]]
+      set overall [expr {max($overall, abs($difference))}]
+      set mark [expr {abs($difference) > $difference_limit ? "FAIL " : ""}]
+      if {$mark ne "" || abs($difference) > 0.8 * $difference_limit} {
+        puts [format "%s%-5s %-12s %-12s %8.1f %8.1f %8.1f  %s -> %s" $mark $check $launch $capture $launch_time \
+          $capture_time $difference [get_full_name $start_pin] [get_full_name $end_pin]]
+      }
+      if {$mark ne ""} {
+        incr failures
       }
     }
   }
@@ -93,8 +104,9 @@ dict for {family pairs} $divided {
   }
 }
 
+set summary [format "worst arrival difference %.1f ps over %d clock pairs, limit %.1f ps" $overall [dict size $counts] $difference_limit]
 if {$failures} {
-  puts "top_clock_cross_ratio $lib_corner: $failures failed"
+  puts "top_clock_cross_ratio $mode $lib_corner: FAIL $failures checks, $summary"
   exit 1
 }
-puts "top_clock_cross_ratio $lib_corner: all passed"
+puts "top_clock_cross_ratio $mode $lib_corner: PASS $summary"

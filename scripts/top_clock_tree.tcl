@@ -1,19 +1,27 @@
 # trc_top clock insertion and skew across the partitions and the top
 
+set flat_divider_clocks 1
 source scripts/top_clock_session.tcl
+collect_clock_arrivals
 
-# the specification's insertion from the top's clock pin, and its skew within a clock
-set insertion_limit [dict create clk_core 595.0 clk_h 714.0 clk_q 714.0]
+# The specification's insertion from the top's clock pin, and its skew within a clock. In shift the trees
+# carry scan_clk from its own pin and are held to the limits of their functional clocks.
+set insertion_limit [dict create $root_clock 595.0 clk_h 714.0 clk_q 714.0]
 set skew_limit 100.0
 set failures 0
+set figures {}
 
-# Measure each clock family from the clk_core pin over the registers and SRAMs of both levels: the latest
-# late arrival is the insertion, and the latest late less the earliest early is the skew
-foreach family {clk_core clk_h clk_q} {
+# Measure each clock family from the root clock's pin over the registers and SRAMs of both levels, clock
+# gates left out: the latest late arrival is the insertion, and the latest late less the earliest early is
+# the skew
+foreach family [list $root_clock clk_h clk_q] {
   set early {}
   set late {}
   set level_means {}
   dict for {pin clocks} $register_arrivals {
+    if {[dict exists $gate_pins $pin]} {
+      continue
+    }
     dict for {clock times} $clocks {
       if {[clock_family $clock] ne $family} {
         continue
@@ -44,6 +52,7 @@ foreach family {clk_core clk_h clk_q} {
       [lindex $values 0] [lindex $values end] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
   }
 
+  lappend figures [format "%s %.1f/%.1f" $family $last_time $skew]
   set limit [dict get $insertion_limit $family]
   if {$last_time > $limit} {
     puts [format "FAIL %s insertion %.1f ps, above %.1f ps" $family $last_time $limit]
@@ -59,8 +68,9 @@ foreach family {clk_core clk_h clk_q} {
   }
 }
 
+set summary "insertion/skew ps (derated): [join $figures {, }]"
 if {$failures} {
-  puts "top_clock_tree $lib_corner: $failures failed"
+  puts "top_clock_tree $mode $lib_corner: FAIL $failures checks, $summary"
   exit 1
 }
-puts "top_clock_tree $lib_corner: all passed"
+puts "top_clock_tree $mode $lib_corner: PASS $summary"
