@@ -11,7 +11,7 @@ include flow/trc_channel.mk
 include flow/trc_top.mk
 include flow/trc_flat.mk
 
-.PHONY: help ci mutants-channel handoff-views model-test cases check-cases bench bench-top bench-channel mutants coverage \
+.PHONY: help ci mutants-channel handoff-views handoff model-test cases check-cases bench bench-top bench-channel mutants coverage \
   coverage-top coverage-channel \
   early early-top fourstate scan-flush vt-share signoff
 
@@ -69,6 +69,20 @@ handoff-views: channel-views
 	  build/channel/views/trc_channel_TT.lib build/channel/views/trc_channel_FF.lib \
 	  build/channel/trc_channel_pin_order.txt views/
 
+# hand-off views of both levels: GDS, netlist, SPEF and the SDC of both modes, and the partition's LEF,
+# Liberty views and south-edge pin order
+HANDOFF := build/handoff
+handoff: channel-views $(CHANNEL_BUILD)/9_final.gds $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.spef
+	mkdir -p $(HANDOFF)/trc_channel $(HANDOFF)/trc_top
+	cp $(CHANNEL_BUILD)/9_final.gds $(HANDOFF)/trc_channel/trc_channel.gds
+	cp $(CHANNEL_VIEW_DIR)/trc_channel.lef $(CHANNEL_VIEW_DIR)/trc_channel_{SS,TT,FF}.lib $(CHANNEL_VIEW_DIR)/trc_channel.v \
+	  $(CHANNEL_VIEW_DIR)/trc_channel.spef $(CHANNEL_BUILD)/trc_channel_pin_order.txt $(HANDOFF)/trc_channel/
+	cp constraints/trc_channel_func.sdc constraints/trc_channel_shift.sdc $(HANDOFF)/trc_channel/
+	cp $(TOP_BUILD)/final.gds $(HANDOFF)/trc_top/trc_top.gds
+	cp $(TOP_BUILD)/final.v $(HANDOFF)/trc_top/trc_top.v
+	cp $(TOP_BUILD)/final.spef $(HANDOFF)/trc_top/trc_top.spef
+	cp constraints/trc_top_func.sdc constraints/trc_top_shift.sdc $(HANDOFF)/trc_top/
+
 early: channel-ci early-top
 
 # four-state reset and divider phase run
@@ -92,4 +106,4 @@ ci: model-test check-cases bench mutants coverage fourstate channel-ci early-top
 
 # every check on every level, from the sources
 signoff: model-test check-cases fourstate channel-signoff top-signoff flat-timing flat-clock-report scan-flush vt-share \
-  top-bank-current
+  top-bank-current handoff

@@ -31,14 +31,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair with a small margin. Hold buffers keep 10 ps, because hold read 4 to 6 ps worse in flat timing
-# than in the partition's view.
+# repair with a small margin
 global_route -start_incremental
 if {$step eq "setup"} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 5
 } else {
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 5
 }
 detailed_placement
 check_placement
@@ -59,15 +58,17 @@ foreach inst [$block getInsts] {
 }
 puts "[dict size $touched] nets touched by the repair"
 
-# reroute the touched nets from new guides
+# Reroute the touched nets from new guides. With nothing touched the routing stands as it was.
 global_route -end_incremental -congestion_report_file $top_build/reports/${output}_congestion.rpt
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+if {[dict size $touched]} {
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  detailed_route -output_drc $top_build/reports/${output}_drc.rpt -verbose 1
 }
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $top_build/reports/${output}_drc.rpt -verbose 1
 report_design_area
 
 write_db $top_build/$output.odb

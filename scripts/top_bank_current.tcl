@@ -85,6 +85,9 @@ foreach net {VDD VSS} {
   set layer_worst {}
   set stream [open $ir_dir/$net.current.csv]
   gets $stream header
+  if {$header ne "Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current"} {
+    stop "$ir_dir/$net.current.csv has an unknown header: $header"
+  }
   set segments 0
   while {[gets $stream line] >= 0} {
     lassign [split $line ,] layer0 x0 y0 layer1 x1 y1 current
@@ -114,11 +117,21 @@ foreach net {VDD VSS} {
   set voltages {}
   set stream [open $ir_dir/$net.voltage.csv]
   gets $stream header
+  if {$header ne "Instance,Terminal,Layer,X location,Y location,Voltage"} {
+    stop "$ir_dir/$net.voltage.csv has an unknown header: $header"
+  }
   while {[gets $stream line] >= 0} {
-    lappend voltages [split $line ,]
+    set fields [split $line ,]
+    if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+      stop "unparsed line in $ir_dir/$net.voltage.csv: $line"
+    }
+    lappend voltages $fields
   }
   close $stream
-  set all [lmap node $voltages {lindex $node 3}]
+  if {![llength $voltages]} {
+    stop "$ir_dir/$net.voltage.csv has no node"
+  }
+  set all [lmap node $voltages {lindex $node 5}]
   set feed [expr {$net eq "VDD" ? [tcl::mathfunc::max {*}$all] : [tcl::mathfunc::min {*}$all]}]
   if {$net eq "VDD"} {
     set supply $feed
@@ -131,11 +144,18 @@ foreach net {VDD VSS} {
       continue
     }
     set worst_drop 0.0
+    set stack_nodes 0
     foreach node $voltages {
-      lassign $node layer x y voltage
-      if {$layer eq "M4" && [inside $stack $x $y]} {
+      lassign $node instance terminal layer x y voltage
+      if {[inside $stack $x $y]} {
         set worst_drop [expr {max($worst_drop, abs($voltage - $feed))}]
+        incr stack_nodes
       }
+    }
+    if {!$stack_nodes} {
+      puts "FAIL $net: no supply node within bank stack $index"
+      incr failures
+      continue
     }
     set drop_pct [expr {100.0 * $worst_drop / $supply}]
     set line [format "%s: bank stack %d at x %.1f um draws %.2f mA, worst drop at its pins %.2f mV (%.2f%%)" \

@@ -82,3 +82,14 @@ gds = "build/top/final.gds"
 module = "trc_channel_control"
 text = ["default: begin"]
 reason = "the capture state register holds only the six named codes, and no input leads to another"
+
+# AXI4-Lite ports that the protocol fixes but the register map does not use
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the port answers only OKAY (0) and SLVERR (2), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within it is not decoded"
