@@ -6,9 +6,11 @@ requirements and the plan, and read a second time later. Each row is a case
 that failed on the plan as written, with the fix now in the specification and
 the bench run or flow run that covers it. Bench runs are named by their
 plusargs (``test=NAME``) in the testbench of ``trc_top``. Every bench run
-named here passes. Of the flow runs, the partition's sign-off run has passed,
-while the top's sign-off, its IR drop, flat timing and the clock reports
-across levels have not been run yet (R9, R10, S3 at the top).
+named here passes. Of the flow runs, the partition's sign-off run has passed.
+At the routed top (run 9), the grid and IR drop with the bumps as sources
+pass (R9, S3), the bank-stack check has no current-density limit to judge
+against, and flat timing and the clock reports across levels have run, with
+skew and the cross-ratio difference over their limits (R10).
 
 .. list-table::
    :header-rows: 1

@@ -97,3 +97,25 @@ changed a decision has a record in this folder.
      - 24,611
      - 3,547 cells, 12.8% of rows, 54.3% of core
      - :doc:`r02_top_first_placement`
+   * - 8
+     - trc_top
+     - signoff 1: FAIL (netlist names, slack, slew, ports, routing)
+     - -51.2
+     - n/a
+     - -8.1 (FF)
+     - 0
+     - 4 (M4 spacing)
+     - 23,653 at synthesis
+     - die 77,773 um2
+     - :doc:`r04_top_back_end`
+   * - 9
+     - trc_top
+     - signoff 2: FAIL slack, clocks, electrical, levels
+     - -34.5
+     - -267.6 (flat)
+     - +4.1 (FF, flat)
+     - 0
+     - 0
+     - 23,964 at synthesis
+     - 4,822 um2 of cells, 15.8% of rows, die 377.0 x 207.6
+     - :doc:`r04_top_back_end`
