@@ -116,4 +116,6 @@ judge against.
 
 The run's ``levels`` check failed: the partition's sign-off report was written
 before the register port change, and the partition's design lists every RTL
-file. The partition's full sign-off was repeated at the frozen RTL.
+file. The partition's full sign-off was repeated at the frozen RTL and ended
+in SIGNOFF PASS, and ``signoff run signoff/trc_top.toml --only levels`` then
+passed.

@@ -27,7 +27,8 @@ views to GDS (run 9). Its full `signoff run` passes 25 checks, DRC, LVS, IR
 drop, equivalence and gate-level runs among them, and fails on setup at SS,
 one output port, one slew pin and clock pin slew, each now listed in
 `signoff/pending` with its figure, and on `levels`, because the partition's
-sign-off report predated the last RTL change (see
+sign-off report predated the last RTL change. The partition's sign-off was
+repeated at the frozen RTL (SIGNOFF PASS), and `levels` then passed (see
 [runs/r04_top_back_end.rst](runs/r04_top_back_end.rst)). Flat timing and the
 clock reports across both levels have run: the top's clock tree misses the
 skew and cross-ratio limits. The RTL is frozen at commit `5f3e98d`. The
