@@ -232,6 +232,12 @@ first rise at edge 2. From there ``clk_h`` rises every second edge and
 on one edge at every divider that it feeds, the block's divided clocks are in
 phase with those of the register master and the debug link.
 
+Each port reset is registered in its own clock (``s_axil_aresetn`` in
+``clk_h``, ``m_axis_aresetn`` in ``clk_q``). The bank reader runs on
+``clk_core`` and takes the stream reset from a ``clk_core`` register of the
+``clk_q`` one, so the enables of its prefetch slot gates are launched by the
+gates' own clock.
+
 In scan shift (``test_mode`` at 1) a clock mux at the top root selects
 ``scan_clk``, and ``test_mode`` holds the test enable of every clock gate, so
 every tree carries ``scan_clk``.

@@ -47,10 +47,12 @@ if {$step eq "setup"} {
   assign_ndr -ndr clock_spacing -all_clocks
 }
 
-# repair with a small margin
+# Repair with a margin. In run 11 this session read setup 9 ps better than sign-off after the trunk's
+# rebalance, and flat timing read the output ports another 8 ps worse, against the mean register arrival
+# over both levels, which the partitions' earlier registers set. A margin of 5 ps left -0.1 ps there.
 if {$step eq "setup"} {
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 5
+  repair_timing -setup -setup_margin 20
 } else {
   repair_timing -hold -hold_margin 5
 }

@@ -21,6 +21,7 @@ module trc_reset_input (
 
   logic core_reset_second_n;
   logic stream_reset_first_n;
+  logic stream_reset_core_n;
 
   // register rst_n twice, the second copy feeds the top divider
   always_ff @(posedge clk_core) begin
@@ -43,6 +44,15 @@ module trc_reset_input (
     stream_reset_first_n <= m_axis_aresetn;
   end
 
+  // The bank reader runs on clk_core, so its reset comes from a clk_core
+  // copy of the clk_q register. Its prefetch slot gates take the reset into
+  // their enables, and their clock pins sit a gated subtree ahead of the
+  // registers, so a clk_q launch reached them 149 ps after their clock at SS
+  // (cross-ratio report of run 11).
+  always_ff @(posedge clk_core) begin
+    stream_reset_core_n <= stream_reset_first_n;
+  end
+
   // combine each domain reset with the block reset
   assign core_reset_n = core_reset_first_n & block_reset_n;
 
@@ -56,7 +66,8 @@ module trc_reset_input (
   assign register_reset_n = s_axil_aresetn & block_reset_n;
   assign stream_reset_n = m_axis_aresetn & block_reset_n;
 
-  // The bank reader runs on clk_core, so it takes the registered stream reset.
-  assign reader_reset_n = stream_reset_first_n & block_reset_n;
+  // The bank reader takes the stream reset one clk_core edge after the clk_q
+  // register, and the block reset as before.
+  assign reader_reset_n = stream_reset_core_n & block_reset_n;
 
 endmodule
