@@ -74,15 +74,28 @@ handoff-views: channel-views
 
 # hand-off views of both levels: GDS, netlist, SPEF and the SDC of both modes at each corner, and the partition's
 # LEF, Liberty views and south-edge pin order
+# hand-off of both levels: routed database, GDS, netlist, SPEF (the kit's one extraction set serves every
+# corner) and the SDC of both modes at each corner; LEF and Liberty views at SS, TT and FF; and the pin order,
+# written from the placed pins of each final database
 HANDOFF := build/handoff
-handoff: channel-views $(CHANNEL_BUILD)/9_final.gds $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.spef
+handoff: channel-views top-views $(CHANNEL_BUILD)/9_final.gds $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.spef
 	mkdir -p $(HANDOFF)/trc_channel $(HANDOFF)/trc_top
+	cp flow/trc_handoff_readme.txt $(HANDOFF)/README.txt
+	cp $(CHANNEL_BUILD)/9_final.odb $(HANDOFF)/trc_channel/trc_channel.odb
 	cp $(CHANNEL_BUILD)/9_final.gds $(HANDOFF)/trc_channel/trc_channel.gds
 	cp $(CHANNEL_VIEW_DIR)/trc_channel.lef $(CHANNEL_VIEW_DIR)/trc_channel_{SS,TT,FF}.lib $(CHANNEL_VIEW_DIR)/trc_channel.v \
-	  $(CHANNEL_VIEW_DIR)/trc_channel.spef $(CHANNEL_BUILD)/trc_channel_pin_order.txt $(HANDOFF)/trc_channel/
+	  $(CHANNEL_VIEW_DIR)/trc_channel.spef $(HANDOFF)/trc_channel/
+	DB=$(CHANNEL_BUILD)/9_final.odb PIN_ORDER=$(HANDOFF)/trc_channel/trc_channel_pin_order.txt \
+	  openroad -exit -no_init scripts/pin_order.tcl > $(HANDOFF)/pin_order_trc_channel.log 2>&1 \
+	  || (tail -5 $(HANDOFF)/pin_order_trc_channel.log; exit 1)
+	cp $(TOP_BUILD)/final.odb $(HANDOFF)/trc_top/trc_top.odb
 	cp $(TOP_BUILD)/final.gds $(HANDOFF)/trc_top/trc_top.gds
 	cp $(TOP_BUILD)/final.v $(HANDOFF)/trc_top/trc_top.v
 	cp $(TOP_BUILD)/final.spef $(HANDOFF)/trc_top/trc_top.spef
+	cp $(TOP_VIEW_DIR)/trc_top.lef $(TOP_VIEW_DIR)/trc_top_{SS,TT,FF}.lib $(HANDOFF)/trc_top/
+	DB=$(TOP_BUILD)/final.odb PIN_ORDER=$(HANDOFF)/trc_top/trc_top_pin_order.txt \
+	  openroad -exit -no_init scripts/pin_order.tcl > $(HANDOFF)/pin_order_trc_top.log 2>&1 \
+	  || (tail -5 $(HANDOFF)/pin_order_trc_top.log; exit 1)
 	$(MAKE) --no-print-directory handoff-sdc
 
 # Hand-off SDC of each level, mode and corner, with every mean-arrival reference resolved on the hand-off netlist

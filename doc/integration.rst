@@ -33,19 +33,34 @@ checked against their figures.
 
    * - file
      - contents
+   * - ``trc_top/trc_top.odb``
+     - routed database (OpenROAD)
    * - ``trc_top/trc_top.gds``
      - layout of the block, with the partitions and the kit's cells as
        instances (the SRAMs are empty cells)
    * - ``trc_top/trc_top.v``, ``trc_top/trc_top.spef``
-     - routed netlist and its parasitics, with the partitions as instances
+     - routed netlist and its parasitics, with the partitions as instances.
+       The kit has one extraction set, so the one SPEF serves SS, TT and FF.
+   * - ``trc_top/trc_top.lef``
+     - abstract of the block (``flow/trc_top_abstract.tcl``)
+   * - ``trc_top/trc_top_CORNER.lib``
+     - timing view at SS, TT and FF, each written in a session that held its
+       corner alone (``flow/trc_top_liberty.tcl``). The view declares no
+       divided clock: every arc refers to ``clk_core``, so the register port
+       (``clk_h``) and the stream port (``clk_q``) read one ``clk_core``
+       cycle there. Time those ports with the hand-off SDC, which carries the
+       divided clocks.
+   * - ``trc_top/trc_top_pin_order.txt``
+     - every pin by edge and position, written from the placed pins of the
+       final database by ``scripts/pin_order.tcl``
    * - ``trc_top/trc_top_MODE_CORNER.sdc``
      - constraints for ``func`` and ``shift`` at SS, TT and FF, without any
        helper
    * - ``trc_top/sdc_check.txt``
      - worst slack of each SDC in plain OpenSTA against sign-off's figures
    * - ``trc_channel/``
-     - the same for the partition, with its LEF, its Liberty views at SS, TT
-       and FF, and its south-edge pin order
+     - the same for the partition (database, GDS, netlist, SPEF, LEF,
+       Liberty views at SS, TT and FF, pin order and SDCs)
 
 The project's own SDCs (``constraints/``) source the sign-off command's
 helper, which resolves each port budget against the mean register clock
@@ -472,9 +487,8 @@ Open items
 * The top of run 11 has 6,286 hold buffers, of which 5,657 sit between the
   top's own registers (``scripts/top_hold_buffers.tcl``). That group has not
   been traced to a cause.
-* The hand-off has no LEF abstract and no Liberty view of ``trc_top``. Until it
-  has, take the abstract from the GDS and time the block from its netlist and
-  SPEF with the hand-off SDC.
+* The ``trc_top`` Liberty views time the register and stream ports against
+  one ``clk_core`` cycle, because a timing model carries no divided clock.
 * The hand-off SDC fits one netlist. Write it again after every change of the
   layout, since the register nearest the mean arrival moves.
 * No scan capture mode is constrained, only shift.

@@ -35,7 +35,7 @@ endef
 .PHONY: top-placeholder top-synth top-floorplan top-pdn top-place top-scan top-repair \
   top-detail top-timing top-bumps top-early top-check top-clean top-cts top-global-route top-route \
   top-gds top-netlist-check top-signoff top-all top-spef top-clock-report top-bank-current \
-  top-estimate-clock-report
+  top-estimate-clock-report top-views
 
 top-placeholder: $(TOP_BUILD)/placeholder/trc_channel.lef
 top-synth: $(TOP_BUILD)/synth.v
@@ -193,6 +193,18 @@ top-estimate-clock-report: $(TOP_BUILD)/$(TOP_ESTIMATE_STAGE).odb
 	    sta -no_splash -threads 1 -exit scripts/top_clock_tree.tcl \
 	    > $(TOP_BUILD)/reports/flat_$(TOP_ESTIMATE_STAGE)/top_clock_tree_func_$$corner.rpt 2>&1 || status=1; \
 	  tail -n 1 $(TOP_BUILD)/reports/flat_$(TOP_ESTIMATE_STAGE)/top_clock_tree_func_$$corner.rpt; done; exit $$status
+
+# the top's views for the chip: abstract, and a Liberty view a corner, each corner in a session of its own
+TOP_VIEW_DIR := $(TOP_BUILD)/views
+top-views: $(TOP_VIEW_DIR)/trc_top.lef $(TOP_VIEW_DIR)/trc_top_SS.lib $(TOP_VIEW_DIR)/trc_top_TT.lib \
+  $(TOP_VIEW_DIR)/trc_top_FF.lib
+
+$(TOP_VIEW_DIR)/trc_top.lef: $(TOP_BUILD)/final.odb $(TOP_FLOW_DIR)/trc_top_abstract.tcl
+	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_abstract.tcl,abstract)
+
+$(TOP_VIEW_DIR)/trc_top_%.lib: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_FLOW_DIR)/trc_top_liberty.tcl
+	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_liberty.tcl,liberty_$*,TOP_VIEW_CORNER=$* \
+	  $(if $(filter TT,$*),CHANNEL_LIB=$(CHANNEL_VIEWS)/trc_channel_TT.lib))
 
 # parasitics of the routed top, for the flat clock reports across both levels
 top-spef: $(TOP_BUILD)/final.spef
