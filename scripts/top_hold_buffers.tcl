@@ -55,6 +55,7 @@ proc chain_source {inst} {
 
 # classify each hold buffer by the ends of its chain
 set counts [dict create sram 0 partition 0 port 0 input_port 0 sram_output 0 other 0]
+set other_kinds [dict create scan_in 0 register 0 gate 0 logic 0]
 set total 0
 foreach inst [$block getInsts] {
   if {![string match hold* [$inst getName]]} {
@@ -89,6 +90,24 @@ foreach inst [$block getInsts] {
     }
   }
   dict incr counts $kind
+  # split the rest by the pin at the chain's end: a scan flop's scan input (shift paths), another register
+  # input, or a clock gate's enable
+  if {$kind eq "other"} {
+    set pin_kind logic
+    foreach load [chain_loads $inst] {
+      set master_name [[[$load getInst] getMaster] getName]
+      set pin_name [[$load getMTerm] getName]
+      if {[string match SDF* $master_name] && $pin_name eq "SI"} {
+        set pin_kind scan_in
+        break
+      } elseif {[string match SDF* $master_name] || [string match DFF* $master_name]} {
+        set pin_kind register
+      } elseif {[string match ICG* $master_name] && $pin_kind ne "register"} {
+        set pin_kind gate
+      }
+    }
+    dict incr other_kinds $pin_kind
+  }
 }
 if {!$total} {
   puts "FAIL top_hold_buffers: no hold buffer found in $::env(CHECK_DB)"
@@ -97,3 +116,5 @@ if {!$total} {
 puts [format "top_hold_buffers: %d hold buffers: %d into SRAM inputs, %d across the partition boundary, %d from SRAM outputs, %d from input ports, %d into output ports, %d other" \
   $total [dict get $counts sram] [dict get $counts partition] [dict get $counts sram_output] [dict get $counts input_port] \
   [dict get $counts port] [dict get $counts other]]
+puts [format "top_hold_buffers: other by the end of the chain: %d at scan inputs, %d at other register inputs, %d at clock gate enables, %d at logic only" \
+  [dict get $other_kinds scan_in] [dict get $other_kinds register] [dict get $other_kinds gate] [dict get $other_kinds logic]]
