@@ -2,7 +2,10 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 CHANNEL_BUILD := build/channel
-CHANNEL_CORES ?= 8
+# The flow repeats exactly only at one thread count, and the committed views (views/, compared by sign-off's
+# rebuilt check) were built at 6. A build at 12 threads gave other views in the release run of 2694ff4.
+CHANNEL_CORES ?= 6
+CHANNEL_SIGNOFF_CORES ?= $(CHANNEL_CORES)
 CHANNEL_ORFS := $(CHANNEL_BUILD)/orfs
 CHANNEL_SYNTH_RESULTS := $(CHANNEL_ORFS)/results/asap7/trc_channel/base
 CHANNEL_LOGS := $(CHANNEL_BUILD)/logs
@@ -182,8 +185,9 @@ channel-clock-report: $(CHANNEL_VIEW_DIR)/trc_channel.spef
 	@$(CHANNEL_CLOCK_REPORTS); exit $$status
 
 # full sign-off of the routed partition, then the clock reports, which run whatever the verdict
-channel-signoff: $(CHANNEL_BUILD)/9_final.gds $(CHANNEL_VIEW_DIR)/trc_channel_SS.lib $(CHANNEL_VIEW_DIR)/trc_channel_FF.lib
-	@signoff run signoff/trc_channel.toml --out $(CHANNEL_BUILD)/signoff -j $(CHANNEL_CORES); verdict=$$?; \
+# (sign-off compares every committed view with the built one, so all three corners are built first)
+channel-signoff: $(CHANNEL_BUILD)/9_final.gds channel-views
+	@signoff run signoff/trc_channel.toml --out $(CHANNEL_BUILD)/signoff -j $(CHANNEL_SIGNOFF_CORES); verdict=$$?; \
 	  $(CHANNEL_CLOCK_REPORTS); [ $$verdict -eq 0 ] && [ $$status -eq 0 ]
 
 channel-all: channel-gds channel-views channel-clock-report
