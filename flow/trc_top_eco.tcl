@@ -52,7 +52,9 @@ if {$step eq "setup"} {
 # over both levels, which the partitions' earlier registers set. A margin of 5 ps left -0.1 ps there.
 if {$step eq "setup"} {
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 20
+  # No buffer removal: removing a buffer merges two routed nets, and the incremental global route then stopped
+  # the stage with GRT-0703 (no segment at a pin) in the release run of d0238d6.
+  repair_timing -setup -setup_margin 20 -skip_buffer_removal
 } else {
   repair_timing -hold -hold_margin 5
 }
