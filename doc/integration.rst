@@ -466,27 +466,21 @@ rest on it are estimates:
 Open items
 ----------
 
-* Cross-ratio arrivals miss at SS. On the eight paths from the ``clk_q``
-  stream reset register (``u_reset_input/stream_reset_first_n``) to the
-  enables of the readback's slot clock gates, launch and capture arrive up to
-  148.6 ps apart against the 100 ps limit (150.3 ps in ``shift``). Each gate's
-  clock pin sits ahead of its own subtree and is reached at 271 ps, against
-  420 ps at the register. Every other clock pair is within 80 ps, and FF
-  passes with 80.5 ps (run 11, ``runs/r11_flat_excerpt.txt``).
-* In flat timing over both levels, the output ``eval_rsp_rdata[20]`` misses
-  its budget at SS by 0.1 ps, because the budget is then read against the
-  mean register arrival over both levels, which the partitions' registers set.
-  The top alone, timed on the partition's views as sign-off and the hand-off
-  SDC time it, has 7.6 ps to spare (run 11, ``runs/r11_flat_excerpt.txt``).
-* ``make signoff`` and ``make handoff`` have not yet run end to end from a
-  clean checkout, so the release is not signed off. The hand-off SDCs of
-  run 11 and run 10 were written and checked by ``make handoff-sdc`` on copies
-  of the final databases (``runs/r12_handoff_sdc.txt``).
+* Flat skew at SS misses in the release run (run 13): 114.3 ps for
+  ``clk_core`` and 103.3 ps for ``clk_h`` against 100 ps, derated, with the
+  partitions' registers 8 to 14 ps after the top's (``runs/r13_release.rst``).
+  FF passes (76.2 ps), and so do insertion, the cross-ratio difference
+  (98.8 ps at SS, 65.5 ps at FF) and flat timing (setup +12.0 ps at SS, hold
+  +4.1 ps at FF). The figures elsewhere in this guide are run 11's where they
+  name it; the hand-off of run 13 is written by ``make handoff`` from its
+  databases.
+* ``make signoff`` of run 13 was resumed once at a fixed commit and stops at
+  the skew check, so the release is not signed off.
 * Neither the kit nor the specification gives a current-density limit, so the
   strap current at the bank stacks is reported but not judged.
-* The top of run 11 has 6,286 hold buffers, of which 5,657 sit between the
-  top's own registers (``scripts/top_hold_buffers.tcl``). That group has not
-  been traced to a cause.
+* The top of run 13 has 6,926 hold buffers, 6,362 of them at scan inputs on
+  shift hops with no logic (``scripts/top_hold_buffers.tcl``); the chains are
+  stitched by place, not by clock branch.
 * The ``trc_top`` Liberty views time the register and stream ports against
   one ``clk_core`` cycle, because a timing model carries no divided clock.
 * The hand-off SDC fits one netlist. Write it again after every change of the

@@ -141,3 +141,36 @@ changed a decision has a record in this folder.
      - 23,964 at synthesis
      - 4,337 um2 of cells, 14.2% of rows, die 375.5 x 207.6
      - :doc:`r11_top_clock_tree`
+   * - 13a
+     - trc_channel
+     - release run at 12 threads: FAIL rebuilt (views), stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`r13_release`
+   * - 13b
+     - both
+     - release run: partition SIGNOFF PASS; top stopped in the setup ECO (GRT-0703)
+     - -5.9 (top, routed)
+     - n/a
+     - n/a
+     - 0
+     - 0 (routed)
+     - 24,021 at synthesis
+     - n/a
+     - :doc:`r13_release`
+   * - 13c
+     - both
+     - release run resumed: SIGNOFF PASS at both levels; flat skew FAIL at SS
+     - +1.2 (top), +136.8 (partition)
+     - 0 (+12.0 flat)
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 24,021 at synthesis, 107,528 over both levels
+     - 4,417 um2 of cells, die 375.5 x 207.6
+     - :doc:`r13_release`

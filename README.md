@@ -20,43 +20,46 @@ top-picture`, from both levels' final databases).*
 
 ## Status
 
-Both levels end their full `signoff run` in **SIGNOFF PASS**: the channel
-partition, rebuilt on the current RTL (run 10, 28 checks), and the top on the
-partition's views with a reworked clock tree, routed to GDS with 0 markers
-(run 11, 29 checks, DRC, LVS, IR drop, equivalence and gate-level runs among
-them). Release 1.0 is **not signed off**: two of the project's own checks
-across both levels miss. The cross-ratio report fails at SS (148.6 ps against
-100 ps, on the readback's clock gate enables) and flat timing misses by 0.1 ps
-at one output port at SS; skew, insertion and every other flat figure pass,
-and `make signoff` has not yet run from a clean checkout. The RTL was frozen
-at commit `5f3e98d`; one change after it (commit `ca13222`) removed outputs
-that nothing read, with the bench, mutants, coverage and four-state run
-repeated. The figures below come from runs 10 and 11, whose last stages ran
-with the flow of commit `ba9168f` (run 11's earlier stages ran with earlier
-versions of the clock scripts, as its record says), and were recorded at
-commit `2c498d8`; each names its run in [runs/index.rst](runs/index.rst).
+Release 1.0 is **not signed off**. The release run (run 13, `make signoff`
+from a fresh clone with an empty `build/`) ends both levels' full `signoff
+run` in **SIGNOFF PASS** (partition 28 checks, top 29 checks, DRC, LVS, IR
+drop, equivalence and gate-level runs among them), and flat timing, the
+cross-ratio report, insertion and skew at FF pass across both levels. One of
+the project's own checks misses: the derated skew across both levels at SS is
+114.3 ps for `clk_core` and 103.3 ps for `clk_h`, against 100 ps
+([runs/r13_release.rst](runs/r13_release.rst) gives the cause). The release
+run started at commit `d0238d6`, stopped in the top's setup ECO
+(GRT-0703), and was resumed in the same checkout at commit `d5cbaa4`, which
+changes only the ECO script; a second fresh clone of `d5cbaa4` gave a routed
+top identical bit for bit, so the figures are those of a clean run of
+`d5cbaa4`. The RTL was frozen at commit `5f3e98d`; two changes after it, each
+with its reason in its commit, removed outputs that nothing read (`ca13222`)
+and took the bank reader's reset from a `clk_core` register for the
+cross-ratio report (`2694ff4`). The figures below come from run 13 unless a
+row names another run ([runs/index.rst](runs/index.rst)); they were written
+at the commit that adds run 13's record.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
-| clk_core period at SS, 0.63 V, 100 C, 5% OCV | 941 ps | partition: setup +136.8 ps at SS, hold +12.5 ps at FF; top (partition views): setup +7.6 ps at SS, hold +7.2 ps at FF (shift), +9.6 ps (func); flat: setup -0.1 ps at SS on one output port, hold +9.6 ps at FF | 10, 11 |
-| setup / hold uncertainty | 28 / 8 ps | in every SDC, checked by signoff sdc | 10, 11 |
+| clk_core period at SS, 0.63 V, 100 C, 5% OCV | 941 ps | partition: setup +136.8 ps at SS, hold +12.5 ps at FF; top (partition views): setup +1.2 ps at SS, hold +4.2 ps at FF; flat over both levels: setup +12.0 ps at SS, hold +4.1 ps at FF | 13 |
+| setup / hold uncertainty | 28 / 8 ps | in every SDC, checked by signoff sdc | 13 |
 | capture throughput | 544 Gb/s | 544.1 Gb/s (bench workload) | bench |
 | readback | 1 word per clk_q cycle | 1.000 | bench |
-| partition cells (estimate 22,000, limit 44,000) | | 22,485 at synthesis | 10 |
-| top cells (estimate 14,000, limit 28,000) | | 23,964 at synthesis | 11 |
-| partition outline (goal) | 6,500 um2 | 6,391.5 um2 | 10 |
-| top outline (goal) | 79,000 um2 | 77,957 um2 (375.5 x 207.6 um) | 11 |
-| partition starting utilization | 52% | 52% at the floorplan, 65.2% routed | 10 |
-| top channels between partitions | 12 um at most | 11.6 um | 11 |
-| routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | 10, 11 |
-| SLVT share | 35% at most | partition 8.2% of cell area (11.0% of cells), top 0% | 10, 11 |
-| static IR drop, partition share | 0.5% | 0.264% | 10 |
-| static IR drop, top share, bumps as sources | 2.5% | 1.32% VDD, 1.07% VSS (1.32% / 1.03% with the bump points regenerated for the final die, `--only ir`) | 11 |
-| insertion delay from the block pin, SS | 595 ps clk_core, 714 ps clk_h and clk_q | 430 / 424 / 429 ps (flat, derated) | 11 |
-| clock skew within each clock, across partitions and top | 100 ps | 94.0 / 76.2 / 79.0 ps at SS, 58.6 / 47.8 / 50.8 ps at FF (flat, derated) | 11 |
-| cross-ratio arrival difference | 100 ps | **148.6 ps** at SS (readback clock gates), 80.5 ps at FF (flat) | 11 |
-| four-state run, dividers in phase | pass | pass (4 runs) | fourstate |
-| scan flush through every chain | pass | partition 3 of 3, top 15 of 15 chains on the final databases | 10, 11 |
+| partition cells (estimate 22,000, limit 44,000) | | 22,485 at synthesis | 13 |
+| top cells (estimate 14,000, limit 28,000) | | 24,021 at synthesis; 107,528 over the top and its four partitions | 13 |
+| partition outline (goal) | 6,500 um2 | 6,391.5 um2 | 13 |
+| top outline (goal) | 79,000 um2 | 77,957 um2 (375.5 x 207.6 um) | 13 |
+| partition starting utilization | 52% | 52% at the floorplan, 65.7% routed | 13 |
+| top channels between partitions | 12 um at most | 11.6 um | 13 |
+| routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | 13 |
+| SLVT share | 35% at most | see `make vt-share` in run 13 (run 11: partition 8.2% of cell area, top 0%) | 11 |
+| static IR drop, partition share | 0.5% | 0.264% | 13 |
+| static IR drop, top share, bumps as sources | 2.5% | 1.32% | 13 |
+| insertion delay from the block pin, SS | 595 ps clk_core, 714 ps clk_h and clk_q | 487.6 / 478.7 / 477.4 ps (flat, derated) | 13 |
+| clock skew within each clock, across partitions and top | 100 ps | **114.3 / 103.3** / 92.1 ps at SS, 76.2 / 68.0 / 61.8 ps at FF (flat, derated) | 13 |
+| cross-ratio arrival difference | 100 ps | 98.8 ps at SS, 65.5 ps at FF (flat) | 13 |
+| four-state run, dividers in phase | pass | pass (4 runs) | 13 |
+| scan flush through every chain | pass | see run 13's record (run 11: partition 3 of 3, top 15 of 15) | 11 |
 
 ## What is closed and what is open
 
@@ -69,54 +72,64 @@ Closed:
   needs a reason from a report, a review finding or a failing test, written in
   its commit.
 - The testbenches: 12 runs of the top's bench at both levels and five runs of
-  the partition's own bench. Mutants: 29 of 30 and 18 of 20 in the control
+  the partition's own bench. Mutants: 30 of 30 and 19 of 20 in the control
   logic at the top, 30 of 30 and 20 of 20 at the partition (18 of 20 with the
   top's bench alone, which binds at a release). Coverage 99.7% of lines and
   99.6% of branches at the top, 100% at the partition. Each surviving mutant
   has an argument in [doc/verification.rst](doc/verification.rst).
-- The partition from synthesis to GDS and views, and the top from synthesis
-  to GDS on them, each signed off by the `signoff` command at its level (runs
-  10 and 11).
-- The top's clock tree: registers left on upper tree nets get a leaf of their
-  own, leaves are balanced at CTS and trimmed by Vt swaps on the routed
-  database, and insertion fell from 568 to 430 ps. Skew passes at SS and FF.
-- Hand-off SDCs that stand alone, one a level, mode and corner, which give
-  sign-off's worst slack within 1 ps in plain OpenSTA, on the signed-off
-  databases of runs 10 and 11 (0.000 ps at every mode and corner,
-  [runs/r12_handoff_sdc.txt](runs/r12_handoff_sdc.txt)) as on runs 6 and 9.
+- Both levels from synthesis to GDS in one `make signoff`, each signed off by
+  the `signoff` command (run 13). The partition flow is pinned to 6 threads,
+  the count at which its committed views were built; the release run
+  rebuilt them equal.
+- Cross-ratio arrivals across both levels: 98.8 ps at SS, 65.5 ps at FF (run
+  11: 148.6 ps at SS, on the readback's slot gate enables, which now come
+  from a `clk_core` register).
+- Flat timing across both levels at SS and FF in both modes (run 11 missed
+  by 0.1 ps at one output port; the setup ECO now keeps 20 ps).
+- Hand-off: standalone SDCs, one a level, mode and corner, which give
+  sign-off's worst slack within 1 ps in plain OpenSTA (0.000 ps on runs 10
+  and 11, [runs/r12_handoff_sdc.txt](runs/r12_handoff_sdc.txt)); the routed
+  databases, both levels' pin order from the placed pins, and a LEF and
+  Liberty views of `trc_top` as well as of the partition (`make handoff`).
 - Own checks: dead cells after synthesis at both levels, read errors in the
-  partition's clock reports, and the bank current reported as estimates.
+  partition's clock reports, the bank current reported as estimates, and the
+  top's hold buffers by kind.
 
 Open:
 
-- Cross-ratio arrivals at SS: 148.6 ps against 100 ps on the eight paths
-  from the `clk_q` stream reset register (`u_reset_input/stream_reset_first_n`)
-  to the enables of the readback's slot clock gates. A gate's clock pin sits
-  ahead of its own subtree (271 ps against the register's 420 ps). Every
-  other clock pair is within 80 ps, and FF passes (80.5 ps). A one-level
-  subtree under each slot gate, or the enable taken through a `clk_core`
-  register, would close it.
-- Flat timing at SS: the output port `eval_rsp_rdata[20]` misses by 0.1 ps.
-  Its budget is read against the mean register arrival over both levels,
-  which the partitions' registers set; the top alone, as sign-off times it
-  with the partition's views, has +7.6 ps at SS on its own extraction.
-- `make signoff` and `make handoff` have not yet run end to end from a clean
-  checkout, and release 1.0 is not signed off. Run 11's setup ECO ran with
-  the ECO script of commit `284f76b` (its third attempt) and its hold ECO with
-  that of commit `ba9168f`, and its earlier stages with earlier versions of the
-  clock scripts, so a clean rebuild will not repeat it exactly (records in
-  [runs/r11_top_clock_tree.rst](runs/r11_top_clock_tree.rst)).
+- Flat skew at SS: 114.3 ps (`clk_core`) and 103.3 ps (`clk_h`) against
+  100 ps in run 13 (run 11: 94.0 ps). The partitions' registers come 8 to
+  14 ps after the top's, because the ECO's trunk balance steps by one delay
+  buffer (39 ps) and stops once it has overshot, and the top's leaves spread
+  over 36 ps after the hold ECO rerouted every net, replacing the routing on
+  which the setup ECO had trimmed them. A trim after the last routing (Vt
+  swaps only, with a hold check at FF) and a finer trunk step are not yet
+  written. Listed in `signoff/pending`.
+- `make signoff` has not run from a clean checkout to its end in one go:
+  run 13 stopped in the setup ECO and was resumed at the fixed commit (the
+  figures are a clean run's, as its record shows), and it stops at the skew
+  check, so the targets after it ran with `make -k`. No `--release` run was
+  made, since an own check misses.
+- The setup ECO's partial reroute stops on a pin without an access point
+  (DRT-1231) in both run 11 and run 13, and its retry in the same session
+  stayed at 1,571 markers for 60 iterations (45 minutes) until the hold ECO
+  routed every net again in a session of its own.
 - Current density at the bank stacks is not judged, because neither the PDK
-  nor the specification gives a limit. Each stack draws about 18.6 mA a rail,
-  the drop at its pins is 0.95% at most and the straps carry up to 2.5 mA per
-  um of width, all estimates on the SRAMs' typical-only power (run 11,
-  `make top-bank-current`).
-- Hold buffers at the top: 6,286 (run 9: 7,950), of which 74 sit before SRAM
-  inputs, none across the partition boundary, 555 after input ports and
-  5,657 between the top's own registers (`scripts/top_hold_buffers.tcl`). The
-  last group has not been traced to a cause.
-- The hand-off still lacks a LEF and Liberty view of `trc_top` itself, which a
-  chip team placing 16 copies needs.
+  nor the specification gives a limit (figures in the specification's power
+  grid section are estimates on the SRAMs' typical-only power).
+- Hold buffers at the top: 6,926 in run 13 (0 before SRAM inputs, 50 across
+  the partition boundary, 426 after input ports, 6,450 between the top's own
+  registers, 6,362 of them at scan inputs); 6,286 in run 11 (74, 0, 555 and
+  5,657, of which 5,530 at scan inputs). A scan input's buffers protect
+  shift hops from one flop's QN straight to the next one's SI
+  (`scripts/top_hold_buffers.tcl`). The one such path read in run 11's shift
+  hold report at FF joins a probe-map register and a bank holding register
+  whose clocks share only the root buffers, so the 5% derate of each side's
+  own clock path and the 8 ps uncertainty stand against a path with no
+  logic. Stitching the chains by clock branch may cut them; not tried.
+- The `trc_top` Liberty views time the register and stream ports against one
+  `clk_core` cycle, because a timing model carries no divided clock; the
+  hand-off SDC times them on their own clocks.
 
 ## Using the repository
 
@@ -148,7 +161,8 @@ Other targets:
 | `make top-estimate-clock-report` | the flat clock reports on a stage's global route estimate (default `global_route_shift`), before detailed routing |
 | `make top-picture` | the placement picture above, from both levels' final databases |
 | `make scan-flush`, `make vt-share`, `make top-bank-current` | scan shift through every chain of both final databases, the Vt share and utilization, and the bank stacks' current and drop |
-| `make handoff` | GDS, netlist and SPEF of both levels, a standalone SDC for each level, mode and corner checked against sign-off's slack, and the partition's LEF, Liberty and pin order in `build/handoff` |
+| `make top-views` | the top's LEF abstract and a Liberty view at SS, TT and FF, one session a corner |
+| `make handoff` | routed database, GDS, netlist, SPEF, LEF, Liberty at SS, TT and FF and the pin order of both levels, and a standalone SDC for each level, mode and corner checked against sign-off's slack, in `build/handoff` |
 | `make signoff` | rebuilds every level from the sources and runs the sign-off and the project's own checks |
 
 The project's constraints source `/opt/signoff/sdc.tcl`, which the `signoff`
