@@ -117,3 +117,17 @@ because the setup ECO trimmed them by Vt swaps on the routing that the hold
 ECO then replaced with a full reroute. Run 11, whose hold ECO also rerouted
 every net, ended at 94.0 ps. A trim after the last routing, by Vt swaps only
 and with a hold check at FF, and a finer trunk step are the fixes left open.
+
+The targets after the skew check, run with ``make -k`` in the same checkout:
+
+- scan flush: partition 3 of 3 chains, top 15 of 15 (``make scan-flush``),
+- Vt share: SLVT 8.2% of the partition's cell area, 0% of the top's
+  (``make vt-share``),
+- bank stacks: 18.5 mA a rail each, drop at their pins 0.9% at most
+  (estimates, ``make top-bank-current``),
+- ``make handoff``: both levels' databases, GDS, netlists, SPEF, LEF, Liberty
+  views and pin orders; every hand-off SDC gave sign-off's worst slack within
+  0.000 ps (``runs/r13_handoff_sdc.txt``).
+
+Wall times: 13b 98 minutes to its stop, 13c 2 hours 20 minutes from the
+resume to the skew check, and about 40 minutes for the ``make -k`` targets.

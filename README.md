@@ -52,14 +52,14 @@ at the commit that adds run 13's record.
 | partition starting utilization | 52% | 52% at the floorplan, 65.7% routed | 13 |
 | top channels between partitions | 12 um at most | 11.6 um | 13 |
 | routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | 13 |
-| SLVT share | 35% at most | see `make vt-share` in run 13 (run 11: partition 8.2% of cell area, top 0%) | 11 |
+| SLVT share | 35% at most | partition 8.2% of cell area (11.0% of cells), top 0% | 13 |
 | static IR drop, partition share | 0.5% | 0.264% | 13 |
 | static IR drop, top share, bumps as sources | 2.5% | 1.32% | 13 |
 | insertion delay from the block pin, SS | 595 ps clk_core, 714 ps clk_h and clk_q | 487.6 / 478.7 / 477.4 ps (flat, derated) | 13 |
 | clock skew within each clock, across partitions and top | 100 ps | **114.3 / 103.3** / 92.1 ps at SS, 76.2 / 68.0 / 61.8 ps at FF (flat, derated) | 13 |
 | cross-ratio arrival difference | 100 ps | 98.8 ps at SS, 65.5 ps at FF (flat) | 13 |
 | four-state run, dividers in phase | pass | pass (4 runs) | 13 |
-| scan flush through every chain | pass | see run 13's record (run 11: partition 3 of 3, top 15 of 15) | 11 |
+| scan flush through every chain | pass | partition 3 of 3, top 15 of 15 chains on the final databases | 13 |
 
 ## What is closed and what is open
 
@@ -90,7 +90,12 @@ Closed:
   sign-off's worst slack within 1 ps in plain OpenSTA (0.000 ps on runs 10
   and 11, [runs/r12_handoff_sdc.txt](runs/r12_handoff_sdc.txt)); the routed
   databases, both levels' pin order from the placed pins, and a LEF and
-  Liberty views of `trc_top` as well as of the partition (`make handoff`).
+  Liberty views of `trc_top` as well as of the partition. `make handoff` ran
+  on run 13's databases and its SDC check agreed with sign-off to 0.000 ps
+  at every level, mode and corner
+  ([runs/r13_handoff_sdc.txt](runs/r13_handoff_sdc.txt)).
+- CI (`.ci/run`, which calls `make ci`) passed in a fresh clone with an empty
+  HOME at commit `d14afe3`, in 1,159 s on 5 cores.
 - Own checks: dead cells after synthesis at both levels, read errors in the
   partition's clock reports, the bank current reported as estimates, and the
   top's hold buffers by kind.
