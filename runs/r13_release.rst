@@ -131,3 +131,27 @@ The targets after the skew check, run with ``make -k`` in the same checkout:
 
 Wall times: 13b 98 minutes to its stop, 13c 2 hours 20 minutes from the
 resume to the skew check, and about 40 minutes for the ``make -k`` targets.
+
+A trim tried outside the flow
+-----------------------------
+
+On a copy of run 13's final database, with its extraction (Vt swaps keep every
+wire), a script that is not part of the flow swapped the single-load buffers
+of the register leaves below the 90th percentile from LVT to RVT (54 swaps,
+SRAM leaves left alone), then the two buffers on which the top's tree leaves
+the root (top registers from 422.3 to 432.7 ps by the view's estimate, the
+partitions at 428.4 ps). Flat reports on that netlist, same SPEF:
+
+==================================== ===================== =====================
+report                               run 13                trial
+==================================== ===================== =====================
+skew SS, derated (clk_core/h/q)      114.3 / 103.3 / 92.1  104.7 / 91.7 / 82.5
+skew FF, derated (clk_core/h/q)      76.2 / 68.0 / 61.8    72.3 / 64.1 / 57.9
+flat setup, func SS                  +12.0 ps              +0.2 ps
+flat hold, func FF                   +4.1 ps               +3.0 ps
+==================================== ===================== =====================
+
+``clk_core`` still misses by 4.7 ps at SS: the earliest leaves (403.9 ps)
+have no LVT buffer left to swap, so closing it takes delay cells on those
+leaves before the last routing. The trial was not signed off and is not part
+of any database in this record.

@@ -107,9 +107,12 @@ Open:
   14 ps after the top's, because the ECO's trunk balance steps by one delay
   buffer (39 ps) and stops once it has overshot, and the top's leaves spread
   over 36 ps after the hold ECO rerouted every net, replacing the routing on
-  which the setup ECO had trimmed them. A trim after the last routing (Vt
-  swaps only, with a hold check at FF) and a finer trunk step are not yet
-  written. Listed in `signoff/pending`.
+  which the setup ECO had trimmed them. A Vt-only trim of the final database,
+  tried outside the flow, reached 104.7 / 91.7 ps at SS with flat timing
+  still passing; the earliest leaves have no LVT buffer left, so closing it
+  needs delay cells on them before the last routing, and a finer trunk step
+  ([runs/r13_release.rst](runs/r13_release.rst)). Listed in
+  `signoff/pending`.
 - `make signoff` has not run from a clean checkout to its end in one go:
   run 13 stopped in the setup ECO and was resumed at the fixed commit (the
   figures are a clean run's, as its record shows), and it stops at the skew
