@@ -265,7 +265,8 @@ register (specification, section Banks and the evaluation port). On run 11
 the response meets this budget at SS with 7.6 ps to spare on
 ``eval_rsp_rdata[20]`` when the top is timed on the partition's views
 (``build/top/signoff/report.json``). In flat timing over both levels the same
-output misses it by 0.1 ps (``runs/r11_flat_excerpt.txt``).
+output missed it by 0.1 ps in run 11 (``runs/r11_flat_excerpt.txt``); in run 13,
+whose setup ECO keeps 20 ps, flat timing passes with +12.0 ps at SS.
 
 Pin placement
 -------------
