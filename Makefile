@@ -114,7 +114,7 @@ handoff-sdc:
 	python3 scripts/check_handoff_sdc.py --level trc_top --write 'constraints/trc_top_{mode}.sdc' \
 	  --sdc '$(HANDOFF)/trc_top/trc_top_{mode}_{corner}.sdc' \
 	  --netlist $(HANDOFF)/trc_top/trc_top.v --spef $(HANDOFF)/trc_top/trc_top.spef \
-	  --kit $(HANDOFF_KIT) --lef-dir $(HANDOFF_LEF) --vt RVT LVT --sequential $(TOP_BUILD)/signoff/liberty \
+	  --kit $(HANDOFF_KIT) --lef-dir $(HANDOFF_LEF) --vt RVT LVT SLVT --sequential $(TOP_BUILD)/signoff/liberty \
 	  --macro-lib '$(HANDOFF)/trc_channel/trc_channel_{corner}.lib' --macro-lef $(HANDOFF)/trc_channel/trc_channel.lef \
 	  --signoff $(TOP_BUILD)/signoff/timing --work $(HANDOFF)/sdc_logs/trc_top --jobs $(HANDOFF_JOBS) \
 	  --table $(HANDOFF)/trc_top/sdc_check.txt

@@ -148,7 +148,12 @@ $(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_setup.spef $(TOP_FLOW_DIR)/trc_top_e
 $(TOP_BUILD)/fill.odb: $(TOP_BUILD)/eco_hold.odb $(TOP_FLOW_DIR)/trc_top_fill.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_fill.tcl,fill)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/fill.odb $(TOP_FLOW_DIR)/trc_top_final.tcl
+# Trim the clock's skew across both levels by Vt swaps on the filled database's extraction; the wires stand
+$(TOP_BUILD)/clock_trim.odb: $(TOP_BUILD)/fill.spef $(TOP_FLOW_DIR)/trc_top_clock_trim.tcl $(TOP_FLOW_DIR)/trc_top_clock.tcl
+	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_clock_trim.tcl,clock_trim)
+	@grep "^clock trim:" $(TOP_BUILD)/logs/clock_trim.log | tail -3
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/clock_trim.odb $(TOP_FLOW_DIR)/trc_top_final.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_final.tcl,final)
 
 top-netlist-check: $(TOP_BUILD)/final.odb
@@ -159,9 +164,9 @@ top-netlist-check: $(TOP_BUILD)/final.odb
 # folder, or the GDS loses its vias with only a warning.
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,L R,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(TOP_PLATFORM)/lef/fakeram_256x64.lef $(TOP_PLATFORM)/lef/fakeram_256x128.lef $(CHANNEL_LEF)
-TOP_GDS_IN := $(foreach vt,L R,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(CHANNEL_GDS)
+TOP_GDS_IN := $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(CHANNEL_GDS)
 PYTHON_EXE ?= python3
 
 top-gds: $(TOP_BUILD)/final.gds

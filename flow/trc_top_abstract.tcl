@@ -1,5 +1,7 @@
 # trc_top abstract for the chip, from the final database
 
+# the clock trim's SLVT buffers need their Liberty; reading it before the trim changes no figure
+set vt_tags {L R SL}
 source [file join [file dirname [info script]] trc_top_setup.tcl]
 read_db $top_build/final.odb
 file mkdir $top_build/views

@@ -520,3 +520,368 @@ proc delay_top_root {} {
   puts "clock: the top's tree delayed at its root, [llength $loads] branches behind clock_top_delay"
   return 1
 }
+
+# ---------------------------------------------------------------------------------------------------------
+# Skew trim by Vt swaps on the routed tree, after the last routing
+#
+# The flat clock report measures each clock family over both levels, latest late arrival less earliest early
+# one. At SS its arrivals came out at 1.076 and 0.923 times the nominal ones, so the insertion itself costs
+# about 65 ps of the 100 ps limit and every sink of both levels must sit within about 33 ps nominal. The
+# trim estimates that figure from this session's arrivals: the top's sinks from their own derated arrivals,
+# each partition's registers from the arrival at its clk_core pin and the band and late derate that run 13's
+# flat report at SS gave for them (offsets from the pin's nominal arrival; early derate taken as 0.92).
+set trim_partition_band {clk_core {169.5 196.0 1.0792} clk_h {186.3 188.8 1.0767} clk_q {185.6 188.0 1.0757}}
+set trim_partition_early 0.92
+
+# The derated early and late rising arrivals (ps) of a pin by clock family, from each clock's edge
+proc trim_arrivals {pin} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
+        continue
+      }
+      if {$clock ni {clk_core clk_h clk_q}} {
+        continue
+      }
+      set time [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e12}]
+      set key [list $clock $side]
+      if {[dict exists $found $key]} {
+        set time [tcl::mathfunc::$side $time [dict get $found $key]]
+      }
+      dict set found $key $time
+    }
+    $paths finish
+  }
+  return $found
+}
+
+# Walk the tree from the scan mux: each buffer and clock gate a node with its parent, and each register,
+# SRAM or partition clock pin a sink of the node that drives it
+proc trim_walk {net node} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set name [$master getName]
+    set output ""
+    if {[string match BUF* $name]} {
+      set output Y
+    } elseif {[string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set output GCLK
+    }
+    if {$output ne ""} {
+      set next [[$inst findITerm $output] getNet]
+      if {$next eq "NULL"} {
+        continue
+      }
+      set child [$inst getName]
+      dict set ::trim_parent $child $node
+      dict lappend ::trim_children $node $child
+      dict set ::trim_inst $child $inst
+      trim_walk $next $child
+    } elseif {$name eq "trc_channel" && [[$iterm getMTerm] getName] eq "clk_core"} {
+      dict set ::trim_sink_kind [$inst getName]/clk_core partition
+      dict lappend ::trim_sinks $node [$inst getName]/clk_core
+    } elseif {[is_clock_sink $iterm]} {
+      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+      dict set ::trim_sink_kind $pin_name [expr {[$master isBlock] ? "sram" : "register"}]
+      dict lappend ::trim_sinks $node $pin_name
+    }
+  }
+}
+
+# the sinks below a node, its own and its children's
+proc trim_sinks_below {node} {
+  if {[dict exists $::trim_below $node]} {
+    return [dict get $::trim_below $node]
+  }
+  set sinks [expr {[dict exists $::trim_sinks $node] ? [dict get $::trim_sinks $node] : {}}]
+  if {[dict exists $::trim_children $node]} {
+    foreach child [dict get $::trim_children $node] {
+      lappend sinks {*}[trim_sinks_below $child]
+    }
+  }
+  dict set ::trim_below $node $sinks
+  return $sinks
+}
+
+# Refresh the estimated arrivals {family {early late}} of a list of sinks
+proc trim_update {sinks} {
+  sta::find_timing
+  foreach sink $sinks {
+    set found [trim_arrivals [get_pins $sink]]
+    set estimate {}
+    if {[dict get $::trim_sink_kind $sink] eq "partition"} {
+      if {![dict exists $found {clk_core min}] || ![dict exists $found {clk_core max}]} {
+        error "no clk_core arrival at $sink"
+      }
+      set nominal [expr {([dict get $found {clk_core min}] + [dict get $found {clk_core max}]) / 2.0}]
+      dict for {family band} $::trim_partition_band {
+        lassign $band low high late
+        dict set estimate $family [list [expr {$::trim_partition_early * ($nominal + $low)}] \
+          [expr {$late * ($nominal + $high)}]]
+      }
+    } else {
+      foreach clock {clk_core clk_h clk_q} {
+        if {[dict exists $found [list $clock min]] && [dict exists $found [list $clock max]]} {
+          dict set estimate $clock [list [dict get $found [list $clock min]] [dict get $found [list $clock max]]]
+        }
+      }
+    }
+    dict set ::trim_arrival $sink $estimate
+  }
+}
+
+# The estimated skew of each family {family {skew earliest latest}}, and the worst
+proc trim_skews {} {
+  set result {}
+  dict for {sink estimate} $::trim_arrival {
+    dict for {family times} $estimate {
+      lassign $times early late
+      if {![dict exists $result $family]} {
+        dict set result $family [list 0.0 $early $sink $late $sink]
+        continue
+      }
+      lassign [dict get $result $family] -> first first_sink last last_sink
+      if {$early < $first} {
+        set first $early
+        set first_sink $sink
+      }
+      if {$late > $last} {
+        set last $late
+        set last_sink $sink
+      }
+      dict set result $family [list [expr {$last - $first}] $first $first_sink $last $last_sink]
+    }
+  }
+  return $result
+}
+
+proc trim_worst {skews} {
+  set worst 0.0
+  dict for {family figures} $skews {
+    set worst [expr {max($worst, [lindex $figures 0])}]
+  }
+  return $worst
+}
+
+# The node's next faster (speed 1) or slower (speed 0) Vt twin among the flavours that the session read, RVT,
+# LVT and SLVT from slow to fast, or "" for a cell without one
+proc trim_twin {node speed} {
+  set name [[[dict get $::trim_inst $node] getMaster] getName]
+  if {![string match BUF* $name] || ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem tag]} {
+    return ""
+  }
+  set order [lmap flavour {R L SL} {expr {$flavour in $::vt_tags ? $flavour : [continue]}}]
+  set index [expr {[lsearch -exact $order $tag] + ($speed ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set twin $stem[lindex $order $index]
+  if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+# the nodes above a sink, nearest first
+proc trim_ancestors {sink} {
+  set node [dict get $::trim_sink_node $sink]
+  set chain {}
+  while {$node ne "root"} {
+    lappend chain $node
+    set node [dict get $::trim_parent $node]
+  }
+  return $chain
+}
+
+# Whether a node may swap: not above an SRAM (the SRAMs' data inputs hold least at FF, and their
+# registers would move with them only in part), not above a register of the constraints' mean-arrival
+# references, which would move every port budget in this session and not at sign-off, and, to speed it up,
+# not above a bank's holding registers, which launch the SRAMs' data inputs with 4 ps of hold at FF
+proc trim_movable {node speed} {
+  foreach sink [trim_sinks_below $node] {
+    set kind [dict get $::trim_sink_kind $sink]
+    if {$kind eq "sram" || [dict exists $::trim_reference $sink]} {
+      return 0
+    }
+    if {$speed && [string match gen_bank*/gen_hold* $sink]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Trim the worst family's skew toward a goal (ps, estimated) by Vt swaps, one a round: try each swap above
+# its earliest sink (LVT to RVT) and its latest (RVT to LVT), keep the one that lowers the worst family's
+# skew most without lowering the setup slack below the floor (ps), and stop when none helps. The footprint
+# stays, so the routing stands.
+proc trim_skew_vt {goal setup_floor {rounds 80}} {
+  set ::trim_parent {}
+  set ::trim_children {}
+  set ::trim_inst {}
+  set ::trim_sinks {}
+  set ::trim_sink_kind {}
+  set ::trim_below {}
+  set ::trim_arrival {}
+  set ::trim_reference {}
+  foreach key [array names ::clock_arrival::chosen] {
+    dict set ::trim_reference [lindex [split $key ,] 1] 1
+  }
+  trim_walk [[[clock_mux] findITerm Y] getNet] root
+  set ::trim_sink_node {}
+  set ::trim_by_sta_name {}
+  dict for {node sinks} $::trim_sinks {
+    foreach sink $sinks {
+      dict set ::trim_sink_node $sink $node
+      dict set ::trim_by_sta_name [get_full_name [get_pins $sink]] $sink
+    }
+  }
+  sta::find_timing
+  trim_update [dict keys $::trim_sink_kind]
+  set skews [trim_skews]
+  set worst [trim_worst $skews]
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set floor [expr {min($setup, $setup_floor)}]
+  puts [format "clock trim: %d nodes, %d sinks, estimated skew %s, setup %.1f ps, floor %.1f ps" \
+    [dict size $::trim_parent] [dict size $::trim_sink_kind] [trim_format $skews] $setup $floor]
+  set tried {}
+  set swaps 0
+  for {set round 1} {$round <= $rounds && $worst > $goal} {incr round} {
+    # the worst family's earliest and latest sinks, and the swaps above them
+    set family ""
+    dict for {name figures} $skews {
+      if {[lindex $figures 0] == $worst} {
+        set family $name
+      }
+    }
+    lassign [dict get $skews $family] -> -> first_sink -> last_sink
+    set candidates {}
+    foreach {sink speed} [list $first_sink 0 $last_sink 1] {
+      foreach node [trim_ancestors $sink] {
+        set twin [trim_twin $node $speed]
+        if {$twin eq "" || ([dict exists $tried $node] && [dict get $tried $node] != $speed)
+            || ![trim_movable $node $speed]} {
+          continue
+        }
+        lappend candidates $node $twin $speed
+      }
+    }
+    set best ""
+    set best_worst $worst
+    foreach {node twin speed} $candidates {
+      set inst [dict get $::trim_inst $node]
+      set was [[$inst getMaster] getName]
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+      set parent [dict get $::trim_parent $node]
+      set affected [trim_sinks_below $parent]
+      set saved {}
+      foreach sink $affected {
+        dict set saved $sink [dict get $::trim_arrival $sink]
+      }
+      trim_update $affected
+      set new_skews [trim_skews]
+      set new_worst [trim_worst $new_skews]
+      set new_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+      if {$new_worst < $best_worst - 0.2 && $new_setup >= $floor} {
+        set best [list $node $twin $was $speed]
+        set best_worst $new_worst
+      }
+      $inst swapMaster [[ord::get_db] findMaster $was]
+      set ::trim_arrival [dict merge $::trim_arrival $saved]
+    }
+    if {$best eq ""} {
+      puts "clock trim: round $round, no swap above $first_sink or $last_sink lowers $family"
+      break
+    }
+    lassign $best node twin was speed
+    set inst [dict get $::trim_inst $node]
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    dict set tried $node $speed
+    trim_update [trim_sinks_below [dict get $::trim_parent $node]]
+    set skews [trim_skews]
+    set worst [trim_worst $skews]
+    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+    incr swaps
+    puts [format "clock trim: round %d, %s %s to %s (%d sinks), estimated skew %s, setup %.1f ps" $round $node \
+      $was $twin [llength [trim_sinks_below $node]] [trim_format $skews] $setup]
+  }
+  return $swaps
+}
+
+proc trim_format {skews} {
+  set parts {}
+  dict for {family figures} $skews {
+    lappend parts [format "%s %.1f" $family [lindex $figures 0]]
+  }
+  return [join $parts ", "]
+}
+
+# Raise the setup slack toward a target (ps) by speeding the clock of the worst path's launching register,
+# one Vt step a round, as long as the estimated skew stays within the limit (ps). The output ports of the
+# evaluation port take their budget from the mean arrival, which moves with the partitions once the trim has
+# brought them to the top's registers, so their launching registers are the case.
+proc trim_setup_vt {skew_limit target {rounds 24}} {
+  set skews [trim_skews]
+  set worst [trim_worst $skews]
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set swaps 0
+  for {set round 1} {$round <= $rounds && $setup < $target} {incr round} {
+    set path_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+    set start_pin [get_property $path_end startpoint]
+    set start [get_full_name $start_pin]
+    if {![$start_pin is_top_level_port]} {
+      set start [get_full_name [$start_pin instance]]/CLK
+    }
+    if {![dict exists $::trim_by_sta_name $start]} {
+      puts "clock trim: the worst setup path starts at $start, not at a register of the tree"
+      break
+    }
+    set start [dict get $::trim_by_sta_name $start]
+    set best ""
+    set best_setup $setup
+    foreach node [trim_ancestors $start] {
+      set twin [trim_twin $node 1]
+      if {$twin eq "" || ![trim_movable $node 1]} {
+        continue
+      }
+      set inst [dict get $::trim_inst $node]
+      set was [[$inst getMaster] getName]
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+      set affected [trim_sinks_below [dict get $::trim_parent $node]]
+      set saved {}
+      foreach sink $affected {
+        dict set saved $sink [dict get $::trim_arrival $sink]
+      }
+      trim_update $affected
+      set new_worst [trim_worst [trim_skews]]
+      set new_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+      if {$new_setup > $best_setup + 0.2 && $new_worst <= max($worst, $skew_limit)} {
+        set best [list $node $twin $was]
+        set best_setup $new_setup
+      }
+      $inst swapMaster [[ord::get_db] findMaster $was]
+      set ::trim_arrival [dict merge $::trim_arrival $saved]
+    }
+    if {$best eq ""} {
+      puts "clock trim: round $round, no swap above $start raises the setup slack"
+      break
+    }
+    lassign $best node twin was
+    [dict get $::trim_inst $node] swapMaster [[ord::get_db] findMaster $twin]
+    trim_update [trim_sinks_below [dict get $::trim_parent $node]]
+    set skews [trim_skews]
+    set worst [trim_worst $skews]
+    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+    incr swaps
+    puts [format "clock trim: setup round %d, %s %s to %s (%d sinks) for %s, setup %.1f ps, estimated skew %s" \
+      $round $node $was $twin [llength [trim_sinks_below $node]] $start $setup [trim_format $skews]]
+  }
+  return $swaps
+}

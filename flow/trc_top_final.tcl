@@ -1,7 +1,9 @@
 # trc_top final database, DEF and netlist
 
+# the clock trim brought SLVT buffers in
+set vt_tags {L R SL}
 source [file join [file dirname [info script]] trc_top_setup.tcl]
-read_db $top_build/fill.odb
+read_db $top_build/clock_trim.odb
 
 # Write the database and DEF before any extraction, which drops the router's patches
 write_db $top_build/final.odb

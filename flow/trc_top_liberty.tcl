@@ -5,6 +5,8 @@ if {![info exists ::env(TOP_VIEW_CORNER)] || $::env(TOP_VIEW_CORNER) ni {SS TT F
   error "set TOP_VIEW_CORNER to SS, TT or FF"
 }
 set lib_corner $::env(TOP_VIEW_CORNER)
+# the clock trim's SLVT buffers need their Liberty; reading it before the trim changes no figure
+set vt_tags {L R SL}
 source [file join [file dirname [info script]] trc_top_setup.tcl]
 read_db $top_build/final.odb
 read_spef $top_build/final.spef

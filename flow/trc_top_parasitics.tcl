@@ -3,6 +3,8 @@
 if {[info exists ::env(TOP_PARASITICS_CORNER)]} {
   set lib_corner $::env(TOP_PARASITICS_CORNER)
 }
+# the clock trim's SLVT buffers need their Liberty; reading it before the trim changes no figure
+set vt_tags {L R SL}
 source [file join [file dirname [info script]] trc_top_setup.tcl]
 
 # Read the final database, or the stage that TOP_PARASITICS_STAGE names

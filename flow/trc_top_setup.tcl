@@ -2,7 +2,10 @@
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set top_build $::env(TOP_BUILD)
-set vt_tags {L R}
+# LVT and RVT cells, and SLVT from the clock trim on, which a stage asks for by setting vt_tags first
+if {![info exists vt_tags]} {
+  set vt_tags {L R}
+}
 
 # silence the kit's known Liberty warning
 suppress_message STA 1212
