@@ -16,9 +16,10 @@ interface description, and the data path and clocking in the specification.
 Every figure below names its source: a constraint file, a run record in
 ``runs/`` or a section of the specification. Figures measured on a layout
 come from the signed-off top of run 11 and the signed-off partition of run
-10 (``runs/index.rst``). Both levels pass their sign-off runs, but two of the
-project's own checks across both levels still miss, so the release is not
-signed off (see Open items).
+10 (``runs/index.rst``) unless they name run 14, the release run, whose
+partition is run 10's rebuilt equal and whose top has run 11's floorplan,
+pins and grid. In run 14 both levels pass their sign-off runs and every one
+of the project's own checks across them (``runs/r14_release.rst``).
 
 Hand-off views
 --------------
@@ -115,11 +116,11 @@ count from the mean clock arrival at the block's registers, not from the pin.
 To meet them, clock the chip registers that face a copy at the time of the
 copy's clock pin plus its insertion below, and balance the 16 copies to the
 chip's own registers in the same way. The insertion is the mean register
-arrival from the pin, midway between early and late with 5% OCV, from the
-header of each hand-off SDC of run 11 (the same figures as sign-off's
-``clock_arrival`` of ``build/top/signoff/report.json``). The requirements
-limit it to 595 ps for ``clk_core`` and 714 ps for ``clk_h`` and ``clk_q``
-(section Targets).
+arrival from the pin, midway between early and late with 5% OCV, from
+sign-off's ``clock_arrival`` figures of run 14 (``build/top/signoff/report.json``),
+which the header of each hand-off SDC repeats. The requirements limit it to
+595 ps for ``clk_core`` and 714 ps for ``clk_h`` and ``clk_q`` (section
+Targets).
 
 .. list-table::
    :header-rows: 1
@@ -130,27 +131,30 @@ limit it to 595 ps for ``clk_core`` and 714 ps for ``clk_h`` and ``clk_q``
      - TT (ps)
      - FF (ps)
    * - ``clk_core``
-     - 384.7
-     - 283.1
-     - 225.1
+     - 421.7
+     - 309.1
+     - 244.7
    * - ``clk_h``
-     - 387.5
-     - 283.4
-     - 224.1
+     - 416.0
+     - 304.0
+     - 240.3
    * - ``clk_q``
-     - 392.1
-     - 287.2
-     - 227.6
+     - 426.0
+     - 311.0
+     - 245.7
    * - ``scan_clk`` (``shift``)
-     - 400.8
-     - 296.6
-     - 236.5
+     - 419.9
+     - 307.6
+     - 243.3
 
 Over the registers of the top and the four partitions, the latest
-``clk_core`` register at SS is reached 429.6 ps after the pin (late, derated),
-and the derated skew within ``clk_core`` is 94.0 ps against the 100 ps limit.
-For ``clk_h`` and ``clk_q`` the figures are 424.0 and 428.8 ps of insertion
-and 76.2 and 79.0 ps of skew (run 11, ``runs/r11_flat_excerpt.txt``).
+``clk_core`` register at SS is reached 470.7 ps after the pin (late, derated),
+and the derated skew within ``clk_core`` is 96.2 ps against the 100 ps limit.
+For ``clk_h`` and ``clk_q`` the figures are 461.8 and 465.3 ps of insertion
+and 86.0 and 79.6 ps of skew (run 14, ``make flat-clock-report``,
+``runs/r14_release.rst``). The partitions' trunk and a few of the top's
+clock branches are SLVT buffers, set by the clock trim after the fill
+(specification, section Clock tree).
 
 Your register master and debug link must run ``clk_h`` and ``clk_q`` divided
 from the same ``clk_core`` and released by the same ``rst_n`` edge as every
@@ -266,7 +270,11 @@ the response meets this budget at SS with 7.6 ps to spare on
 ``eval_rsp_rdata[20]`` when the top is timed on the partition's views
 (``build/top/signoff/report.json``). In flat timing over both levels the same
 output missed it by 0.1 ps in run 11 (``runs/r11_flat_excerpt.txt``); in run 13,
-whose setup ECO keeps 20 ps, flat timing passes with +12.0 ps at SS.
+whose setup ECO keeps 20 ps, flat timing passes with +12.0 ps at SS. In run
+14 the clock trim brought the partitions' registers to the top's, which moved
+the mean arrival over both levels 14 ps earlier, and then sped the clock
+branch of the worst response register: the response meets the budget with +8.9 ps on the
+partition's views and +5.5 ps in flat timing at SS.
 
 Pin placement
 -------------
@@ -467,19 +475,12 @@ rest on it are estimates:
 Open items
 ----------
 
-* Flat skew at SS misses in the release run (run 13): 114.3 ps for
-  ``clk_core`` and 103.3 ps for ``clk_h`` against 100 ps, derated, with the
-  partitions' registers 8 to 14 ps after the top's (``runs/r13_release.rst``).
-  FF passes (76.2 ps), and so do insertion, the cross-ratio difference
-  (98.8 ps at SS, 65.5 ps at FF) and flat timing (setup +12.0 ps at SS, hold
-  +4.1 ps at FF). The figures elsewhere in this guide are run 11's where they
-  name it; the hand-off of run 13 is written by ``make handoff`` from its
-  databases.
-* ``make signoff`` of run 13 was resumed once at a fixed commit and stops at
-  the skew check, so the release is not signed off.
+* Margins are thin: the flat skew at SS is 3.8 ps under its limit, the
+  top's hold at FF +4.2 ps (bank 6's SRAM data inputs) and flat setup at SS
+  +5.5 ps (the evaluation port's outputs), all in run 14.
 * Neither the kit nor the specification gives a current-density limit, so the
   strap current at the bank stacks is reported but not judged.
-* The top of run 13 has 6,926 hold buffers, 6,362 of them at scan inputs on
+* The top of runs 13 and 14 has 6,926 hold buffers, 6,362 of them at scan inputs on
   shift hops with no logic (``scripts/top_hold_buffers.tcl``); the chains are
   stitched by place, not by clock branch.
 * The ``trc_top`` Liberty views time the register and stream ports against

@@ -289,6 +289,29 @@ partitions' registers, so a partition pin is reached earlier than the top's
 own sinks by the partition's insertion. The SRAM clock pins are taken off the
 tree builder's macro tree and hung on the register tree.
 
+The skew limit is judged on derated arrivals across both levels, and at SS
+those come out at about 1.076 (late) and 0.923 (early) times the nominal
+ones, so at an insertion near 430 ps the derating alone takes about 65 ps of
+the 100 ps, and every register and SRAM of both levels must sit within about
+33 ps nominal. After the last routing and the fill, a clock trim
+(``flow/trc_top_clock_trim.tcl``) swaps the Vt flavour of clock buffers,
+which keeps each footprint and pin, so the wires stand. On the filled
+database's extraction it estimates each clock family's skew over both levels
+from the top's own sinks and from each partition's clock pin, and swaps the
+buffers above the earliest and the latest sink (RVT, LVT and SLVT, from slow
+to fast) as long as a swap lowers the worst family's skew and setup stays
+met. It then speeds the clock of the worst setup path's launching register
+toward 8 ps of slack while the estimated skew stays within 97 ps: the
+evaluation port's outputs take their budget from the mean register arrival,
+which moves with the partitions once their registers meet the top's. The
+SRAMs' branches, the registers that the constraints take as mean-arrival
+references and, for a speed-up, the banks' holding registers (whose path to
+the SRAM data inputs holds least at FF) are left as they are. In the
+release run (run 14) it set five buffers to SLVT, the top's only SLVT cells:
+three on the partitions' trunk and two top branches, one of them the
+branch of 167 registers that clocks the evaluation port's worst output
+register.
+
 Power grid
 ----------
 

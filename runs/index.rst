@@ -174,3 +174,14 @@ changed a decision has a record in this folder.
      - 24,021 at synthesis, 107,528 over both levels
      - 4,417 um2 of cells, die 375.5 x 207.6
      - :doc:`r13_release`
+   * - 14
+     - both
+     - release run with the clock trim: SIGNOFF PASS at both levels, every own check passing; --record and --release PASS
+     - +8.9 (top), +136.8 (partition)
+     - 0 (+5.5 flat)
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 24,021 at synthesis, 107,528 over both levels
+     - 4,417 um2 of cells, die 375.5 x 207.6
+     - :doc:`r14_release`

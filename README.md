@@ -13,53 +13,52 @@ times) and a top (`trc_top`) with 12 SRAMs.
 
 <img src="doc/images/trc_top_cells.png" width="560" alt="Placed trc_top with the partitions' cells">
 
-*The final top of run 11, 375.5 x 207.6 um: the top's cells (blue) around
+*The final top of run 14, 375.5 x 207.6 um: the top's cells (blue) around
 the probe-map SRAMs and bank stacks (orange), and the four partitions along
 the south edge with the partition's own cells drawn in each copy (`make
 top-picture`, from both levels' final databases).*
 
 ## Status
 
-Release 1.0 is **not signed off**. The release run (run 13, `make signoff`
-from a fresh clone with an empty `build/`) ends both levels' full `signoff
-run` in **SIGNOFF PASS** (partition 28 checks, top 29 checks, DRC, LVS, IR
-drop, equivalence and gate-level runs among them), and flat timing, the
-cross-ratio report, insertion and skew at FF pass across both levels. One of
-the project's own checks misses: the derated skew across both levels at SS is
-114.3 ps for `clk_core` and 103.3 ps for `clk_h`, against 100 ps
-([runs/r13_release.rst](runs/r13_release.rst) gives the cause). The release
-run started at commit `d0238d6`, stopped in the top's setup ECO
-(GRT-0703), and was resumed in the same checkout at commit `d5cbaa4`, which
-changes only the ECO script; a second fresh clone of `d5cbaa4` gave a routed
-top identical bit for bit, so the figures are those of a clean run of
-`d5cbaa4`. The RTL was frozen at commit `5f3e98d`; two changes after it, each
-with its reason in its commit, removed outputs that nothing read (`ca13222`)
-and took the bank reader's reset from a `clk_core` register for the
-cross-ratio report (`2694ff4`). The figures below come from run 13 unless a
-row names another run ([runs/index.rst](runs/index.rst)); they were written
-at the commit that adds run 13's record.
+Both levels pass sign-off at the requirements' targets. The release run
+(run 14, `make -k signoff` from a fresh clone of commit `0a539bb` with an
+empty `build/`, in one go) ends both levels' full `signoff run` in
+**SIGNOFF PASS** (partition 28 checks, top 30 checks, DRC, LVS, IR drop,
+equivalence and gate-level runs among them), and every one of the project's
+own checks passes: flat timing, insertion, skew and the cross-ratio report
+across both levels at SS and FF, the four-state run, the scan flush, the Vt
+share and the hand-off SDC check. `signoff run --record` and then `signoff
+run --release` of the partition, and `--record` of the top, on the release
+run's results end in SIGNOFF PASS as well; the top's `--release` run was
+under way at this commit ([runs/r14_release.rst](runs/r14_release.rst)). The RTL was
+frozen at commit `5f3e98d`; two changes after it, each with its reason in its
+commit, removed outputs that nothing read (`ca13222`) and took the bank
+reader's reset from a `clk_core` register for the cross-ratio report
+(`2694ff4`). The figures below come from run 14 unless a row names another
+run ([runs/index.rst](runs/index.rst)); they were written at the commit that
+adds run 14's record.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
-| clk_core period at SS, 0.63 V, 100 C, 5% OCV | 941 ps | partition: setup +136.8 ps at SS, hold +12.5 ps at FF; top (partition views): setup +1.2 ps at SS, hold +4.2 ps at FF; flat over both levels: setup +12.0 ps at SS, hold +4.1 ps at FF | 13 |
-| setup / hold uncertainty | 28 / 8 ps | in every SDC, checked by signoff sdc | 13 |
+| clk_core period at SS, 0.63 V, 100 C, 5% OCV | 941 ps | partition: setup +136.8 ps at SS, hold +12.5 ps at FF; top (partition views): setup +8.9 ps at SS, hold +4.2 ps at FF; flat over both levels: setup +5.5 ps at SS, hold +4.2 ps at FF | 14 |
+| setup / hold uncertainty | 28 / 8 ps | in every SDC, checked by signoff sdc | 14 |
 | capture throughput | 544 Gb/s | 544.1 Gb/s (bench workload) | bench |
 | readback | 1 word per clk_q cycle | 1.000 | bench |
-| partition cells (estimate 22,000, limit 44,000) | | 22,485 at synthesis | 13 |
-| top cells (estimate 14,000, limit 28,000) | | 24,021 at synthesis; 107,528 over the top and its four partitions | 13 |
-| partition outline (goal) | 6,500 um2 | 6,391.5 um2 | 13 |
-| top outline (goal) | 79,000 um2 | 77,957 um2 (375.5 x 207.6 um) | 13 |
-| partition starting utilization | 52% | 52% at the floorplan, 65.7% routed | 13 |
-| top channels between partitions | 12 um at most | 11.6 um | 13 |
-| routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | 13 |
-| SLVT share | 35% at most | partition 8.2% of cell area (11.0% of cells), top 0% | 13 |
-| static IR drop, partition share | 0.5% | 0.264% | 13 |
-| static IR drop, top share, bumps as sources | 2.5% | 1.32% | 13 |
-| insertion delay from the block pin, SS | 595 ps clk_core, 714 ps clk_h and clk_q | 487.6 / 478.7 / 477.4 ps (flat, derated) | 13 |
-| clock skew within each clock, across partitions and top | 100 ps | **114.3 / 103.3** / 92.1 ps at SS, 76.2 / 68.0 / 61.8 ps at FF (flat, derated) | 13 |
-| cross-ratio arrival difference | 100 ps | 98.8 ps at SS, 65.5 ps at FF (flat) | 13 |
-| four-state run, dividers in phase | pass | pass (4 runs) | 13 |
-| scan flush through every chain | pass | partition 3 of 3, top 15 of 15 chains on the final databases | 13 |
+| partition cells (estimate 22,000, limit 44,000) | | 22,485 at synthesis | 14 |
+| top cells (estimate 14,000, limit 28,000) | | 24,021 at synthesis; 107,528 over the top and its four partitions | 14 |
+| partition outline (goal) | 6,500 um2 | 6,391.5 um2 | 14 |
+| top outline (goal) | 79,000 um2 | 77,957 um2 (375.5 x 207.6 um) | 14 |
+| partition starting utilization | 52% | 52% at the floorplan, 65.7% routed | 14 |
+| top channels between partitions | 12 um at most | 11.6 um | 14 |
+| routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | 14 |
+| SLVT share | 35% at most | partition 8.2% of cell area (11.0% of cells), top 0.0% (5 clock buffers, 1.3 um2) | 14 |
+| static IR drop, partition share | 0.5% | 0.264% | 14 |
+| static IR drop, top share, bumps as sources | 2.5% | 1.32% | 14 |
+| insertion delay from the block pin, SS | 595 ps clk_core, 714 ps clk_h and clk_q | 470.7 / 461.8 / 465.3 ps (flat, derated) | 14 |
+| clock skew within each clock, across partitions and top | 100 ps | 96.2 / 86.0 / 79.6 ps at SS, 69.7 / 61.8 / 55.6 ps at FF (flat, derated; run 13: 114.3 / 103.3 / 92.1 ps at SS) | 14 |
+| cross-ratio arrival difference | 100 ps | 92.2 ps at SS, 59.3 ps at FF (flat) | 14 |
+| four-state run, dividers in phase | pass | pass (4 runs) | 14 |
+| scan flush through every chain | pass | partition 3 of 3, top 15 of 15 chains on the final databases | 14 |
 
 ## What is closed and what is open
 
@@ -78,58 +77,60 @@ Closed:
   99.6% of branches at the top, 100% at the partition. Each surviving mutant
   has an argument in [doc/verification.rst](doc/verification.rst).
 - Both levels from synthesis to GDS in one `make signoff`, each signed off by
-  the `signoff` command (run 13). The partition flow is pinned to 6 threads,
-  the count at which its committed views were built; the release run
-  rebuilt them equal.
-- Cross-ratio arrivals across both levels: 98.8 ps at SS, 65.5 ps at FF (run
+  the `signoff` command (run 14, from a fresh clone, in one go). The
+  partition flow is pinned to 6 threads, the count at which its committed
+  views were built; the release run rebuilt them equal, and the top flow at
+  12 threads repeated run 13's databases bit for bit up to the fill.
+- Flat skew across both levels: 96.2 / 86.0 / 79.6 ps at SS and 69.7 /
+  61.8 / 55.6 ps at FF for `clk_core`, `clk_h` and `clk_q` (run 13: 114.3 /
+  103.3 / 92.1 ps at SS). A clock trim after the fill
+  (`flow/trc_top_clock_trim.tcl`) swaps the Vt flavour of six clock buffers,
+  which keeps every wire: the partitions' trunk, the west spine and two top
+  branches to SLVT, one bank's holding-register branch to RVT
+  ([runs/r14_release.rst](runs/r14_release.rst)).
+- Cross-ratio arrivals across both levels: 92.2 ps at SS, 59.3 ps at FF (run
   11: 148.6 ps at SS, on the readback's slot gate enables, which now come
   from a `clk_core` register).
-- Flat timing across both levels at SS and FF in both modes (run 11 missed
-  by 0.1 ps at one output port; the setup ECO now keeps 20 ps).
+- Flat timing across both levels at SS and FF in both modes: setup +5.5 ps
+  at SS, hold +4.2 ps at FF. The trim speeds the clock branch of the
+  evaluation port's worst output register, whose budget rests on the mean
+  arrival over both levels.
 - Hand-off: standalone SDCs, one a level, mode and corner, which give
-  sign-off's worst slack within 1 ps in plain OpenSTA (0.000 ps on runs 10
-  and 11, [runs/r12_handoff_sdc.txt](runs/r12_handoff_sdc.txt)); the routed
-  databases, both levels' pin order from the placed pins, and a LEF and
-  Liberty views of `trc_top` as well as of the partition. `make handoff` ran
-  on run 13's databases and its SDC check agreed with sign-off to 0.000 ps
-  at every level, mode and corner
-  ([runs/r13_handoff_sdc.txt](runs/r13_handoff_sdc.txt)).
+  sign-off's worst slack within 1 ps in plain OpenSTA; the routed databases,
+  both levels' pin order from the placed pins, and a LEF and Liberty views of
+  `trc_top` as well as of the partition. `make handoff` ran in run 14
+  ([runs/r14_handoff_sdc.txt](runs/r14_handoff_sdc.txt)).
 - CI (`.ci/run`, which calls `make ci`) passed in a fresh clone with an empty
-  HOME at commit `d14afe3`, in 1,159 s on 5 cores.
+  HOME at commit `0a539bb`, in 1,046 s on 5 cores.
 - Own checks: dead cells after synthesis at both levels, read errors in the
   partition's clock reports, the bank current reported as estimates, and the
   top's hold buffers by kind.
 
 Open:
 
-- Flat skew at SS: 114.3 ps (`clk_core`) and 103.3 ps (`clk_h`) against
-  100 ps in run 13 (run 11: 94.0 ps). The partitions' registers come 8 to
-  14 ps after the top's, because the ECO's trunk balance steps by one delay
-  buffer (39 ps) and stops once it has overshot, and the top's leaves spread
-  over 36 ps after the hold ECO rerouted every net, replacing the routing on
-  which the setup ECO had trimmed them. A Vt-only trim of the final database,
-  tried outside the flow, reached 104.7 / 91.7 ps at SS with flat timing
-  still passing; the earliest leaves have no LVT buffer left, so closing it
-  needs delay cells on them before the last routing, and a finer trunk step
-  ([runs/r13_release.rst](runs/r13_release.rst)). Listed in
-  `signoff/pending`.
-- `make signoff` has not run from a clean checkout to its end in one go:
-  run 13 stopped in the setup ECO and was resumed at the fixed commit (the
-  figures are a clean run's, as its record shows), and it stops at the skew
-  check, so the targets after it ran with `make -k`. No `--release` run was
-  made, since an own check misses.
+- Margins are thin: flat skew 3.8 ps under its limit at SS, the top's hold
+  +4.2 ps at FF (bank 6's SRAM data inputs), flat setup +5.5 ps at SS (the
+  evaluation port's outputs). The trim's estimate of the partitions' register
+  band comes from run 13's flat report, so a change of the partition needs
+  it taken again; the flat report, not the estimate, is the check.
 - The setup ECO's partial reroute stops on a pin without an access point
-  (DRT-1231) in both run 11 and run 13, and its retry in the same session
-  stayed at 1,571 markers for 60 iterations (45 minutes) until the hold ECO
-  routed every net again in a session of its own.
+  (DRT-1231) in runs 11, 13 and 14, and its retry in the same session ends
+  its 64 iterations at 1,571 markers (run 14: 43 minutes for the whole
+  stage) until the hold ECO routes every net again in a session of its own,
+  which ends at 0 markers.
+- The ECO stages read the constraints before the extracted parasitics, so
+  their mean-arrival reference registers are picked on unannotated arrivals,
+  and the setup ECO read its slack 6 ps above sign-off's on the same wires
+  (run 13's final database). Its 20 ps margin covers the difference; the
+  trim stage reads them in sign-off's order.
 - Current density at the bank stacks is not judged, because neither the PDK
   nor the specification gives a limit (figures in the specification's power
   grid section are estimates on the SRAMs' typical-only power).
-- Hold buffers at the top: 6,926 in run 13 (0 before SRAM inputs, 50 across
-  the partition boundary, 426 after input ports, 6,450 between the top's own
-  registers, 6,362 of them at scan inputs); 6,286 in run 11 (74, 0, 555 and
-  5,657, of which 5,530 at scan inputs). A scan input's buffers protect
-  shift hops from one flop's QN straight to the next one's SI
+- Hold buffers at the top: 6,926 in run 13 and so in run 14, whose database is run 13's up to the fill (0 before SRAM inputs, 50
+  across the partition boundary, 426 after input ports, 6,450 between the
+  top's own registers, 6,362 of them at scan inputs); 6,286 in run 11 (74, 0,
+  555 and 5,657, of which 5,530 at scan inputs). A scan input's buffers
+  protect shift hops from one flop's QN straight to the next one's SI
   (`scripts/top_hold_buffers.tcl`). The one such path read in run 11's shift
   hold report at FF joins a probe-map register and a bank holding register
   whose clocks share only the root buffers, so the 5% derate of each side's
