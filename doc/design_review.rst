@@ -12,9 +12,9 @@ row says so.
 
 The bench runs passed in the sign-off runs of both levels (run 10 and run 11).
 At the routed top, ``grid`` and ``ir`` with the bumps as sources pass (R9, S3).
-The flat timing and the clock reports across the levels have run on run 11:
-skew and insertion pass, and the cross-ratio difference is over its limit at
-SS (R10).
+The flat timing and the clock reports across the levels pass on the release
+run (run 14): skew, insertion and the cross-ratio difference at SS and FF
+(R10).
 
 .. list-table::
    :header-rows: 1
@@ -124,13 +124,18 @@ SS (R10).
        5% OCV on 440 ps of unshared path adds 44 ps to a planned 60 ps.
      - high
      - The top's sinks are balanced to the partitions' registers, insertion is
-       planned at about 380 ps and nominal skew at 50 ps.
+       planned at about 380 ps and nominal skew at 50 ps. After the last
+       routing a clock trim swaps Vt flavours on the tree (specification,
+       section Clock tree).
      - ``make flat-timing`` and ``make flat-clock-report`` (insertion,
        skew and cross-ratio at SS and FF, derated), recorded in
        ``runs/r11_flat_excerpt.txt``. On run 11, skew is 94.0 ps at SS and
-       58.6 ps at FF and insertion 430 ps (derated), so the skew part is met.
-       The cross-ratio difference is 148.6 ps at SS on the readback's slot
-       clock gates, so that part is not yet met
+       58.6 ps at FF and insertion 430 ps (derated); the cross-ratio
+       difference was 148.6 ps at SS on the readback's slot clock gates.
+       Run 13 missed skew at SS (114.3 ps). On the release run (run 14,
+       ``runs/r14_flat_excerpt.txt``) skew is 96.2 ps at SS and 69.7 ps at
+       FF, insertion 470.7 ps and the cross-ratio difference 92.2 ps at SS
+       and 59.3 ps at FF, so the finding is met
    * - R11
      - The partition breakdown summed to 20,000, the die had no width for a
        partition above about 24,000 cells, and the top's hold buffers were

@@ -183,3 +183,11 @@ with these last lines::
     SIGNOFF PASS trc_channel: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
     SIGNOFF PASS trc_channel: 29 passed; not applicable: frozen, macros, antenna, levels, faults
     SIGNOFF PASS trc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS trc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0 is therefore the design of commit 0a539bb as built by this run.
+
+Excerpts: ``runs/r14_flat_excerpt.txt`` (the last line of every flat
+report, the cross-ratio report's ten worst clock pairs at each corner, and
+the arrivals by level and region at SS), ``runs/r14_fourstate.txt`` (the
+four-state run's summary lines) and ``runs/r14_handoff_sdc.txt``.

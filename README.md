@@ -20,7 +20,7 @@ top-picture`, from both levels' final databases).*
 
 ## Status
 
-Both levels pass sign-off at the requirements' targets. The release run
+Release 1.0 is **signed off**: run 14, at commit `0a539bb`. The release run
 (run 14, `make -k signoff` from a fresh clone of commit `0a539bb` with an
 empty `build/`, in one go) ends both levels' full `signoff run` in
 **SIGNOFF PASS** (partition 28 checks, top 30 checks, DRC, LVS, IR drop,
@@ -28,9 +28,8 @@ equivalence and gate-level runs among them), and every one of the project's
 own checks passes: flat timing, insertion, skew and the cross-ratio report
 across both levels at SS and FF, the four-state run, the scan flush, the Vt
 share and the hand-off SDC check. `signoff run --record` and then `signoff
-run --release` of the partition, and `--record` of the top, on the release
-run's results end in SIGNOFF PASS as well; the top's `--release` run was
-under way at this commit ([runs/r14_release.rst](runs/r14_release.rst)). The RTL was
+run --release` of each level on the release run's results end in SIGNOFF
+PASS as well ([runs/r14_release.rst](runs/r14_release.rst)). The RTL was
 frozen at commit `5f3e98d`; two changes after it, each with its reason in its
 commit, removed outputs that nothing read (`ca13222`) and took the bank
 reader's reset from a `clk_core` register for the cross-ratio report
