@@ -7,6 +7,12 @@ if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
+# Tell a hold buffer by the last part of its name, since the resizer names a buffer inside a kept module
+# with the module's path (u_register_port/hold12)
+proc is_hold_buffer {inst} {
+  return [string match hold* [lindex [split [$inst getName] /] end]]
+}
+
 # follow a hold buffer's output through further hold buffers to the loads at the end of the chain
 proc chain_loads {inst} {
   set loads {}
@@ -22,7 +28,7 @@ proc chain_loads {inst} {
         continue
       }
       set load [$iterm getInst]
-      if {[string match hold* [$load getName]]} {
+      if {[is_hold_buffer $load]} {
         lappend pending $load
       } else {
         lappend loads $iterm
@@ -46,7 +52,7 @@ proc chain_source {inst} {
     if {$driver eq "NULL"} {
       return port
     }
-    if {![string match hold* [[$driver getInst] getName]]} {
+    if {![is_hold_buffer [$driver getInst]]} {
       return $driver
     }
     set inst [$driver getInst]
@@ -58,7 +64,7 @@ set counts [dict create sram 0 partition 0 port 0 input_port 0 sram_output 0 oth
 set other_kinds [dict create scan_in 0 register 0 gate 0 logic 0]
 set total 0
 foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]]} {
+  if {![is_hold_buffer $inst]} {
     continue
   }
   incr total
