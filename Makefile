@@ -16,7 +16,7 @@ export FLOW_HOME
 
 .PHONY: help ci mutants-channel handoff-views handoff handoff-sdc model-test cases check-cases bench bench-top bench-channel mutants coverage \
   coverage-top coverage-channel \
-  early early-top fourstate scan-flush vt-share top-picture signoff
+  early early-top fourstate scan-flush vt-share top-picture signoff power-breakdown top-hold-buffers
 
 help:
 	@echo "make ci          checks run on every landing (see .ci/run)"
@@ -62,7 +62,7 @@ coverage-channel:
 
 # constraints of the top on its netlist synthesized against the committed partition views
 early-top:
-	$(MAKE) top-synth CHANNEL_VIEWS=$(CURDIR)/views NUM_CORES=$(CORES)
+	$(MAKE) top-synth CHANNEL_VIEWS=$(CURDIR)/views TOP_CORES=$(CORES)
 	signoff run signoff/trc_top.toml -j $(CORES) --early $(TOP_BUILD)/synth.v -D channel_views=views \
 	  --out build/signoff/early_top
 
@@ -146,9 +146,19 @@ top-picture: $(CHANNEL_BUILD)/9_final.odb $(TOP_BUILD)/final.odb scripts/placeme
 	klayout -zz -r scripts/placement_picture.py -rd boxes=build/pictures/trc_top_boxes.txt \
 	  -rd png=doc/images/trc_top_cells.png -rd width=800
 
+# the top's hold buffers by what they protect
+top-hold-buffers: $(TOP_BUILD)/final.odb
+	set -o pipefail; CHECK_DB=$< openroad -exit -no_init scripts/top_hold_buffers.tcl | grep top_hold_buffers
+
+# power and cell area of both levels by unit and kind, from their sign-off reports and final databases
+POWER_RUN ?= this build
+power-breakdown: $(CHANNEL_BUILD)/9_final.odb $(TOP_BUILD)/final.odb
+	python3 scripts/power_breakdown.py --build build --run "$(POWER_RUN)" --work build/breakdown \
+	  --out build/breakdown/breakdown.txt
+
 # checks of every landing
 ci: model-test check-cases bench mutants coverage fourstate channel-ci early-top
 
 # every check on every level, from the sources
 signoff: model-test check-cases fourstate channel-signoff top-signoff flat-timing flat-clock-report scan-flush vt-share \
-  top-bank-current handoff
+  top-bank-current top-hold-buffers power-breakdown handoff

@@ -5,7 +5,8 @@ TOP_ROOT := $(abspath $(TOP_FLOW_DIR)/..)
 
 # build folder, threads and inputs
 TOP_BUILD ?= $(TOP_ROOT)/build/top
-NUM_CORES ?= 8
+# The flow repeats exactly only at one thread count, and the release runs were built at 12
+TOP_CORES ?= 12
 TOP_SDC ?= $(TOP_ROOT)/constraints/trc_top_func.sdc
 TOP_RTL ?= $(TOP_ROOT)/rtl/trc_pkg.sv \
   $(filter-out $(TOP_ROOT)/rtl/trc_pkg.sv $(TOP_ROOT)/rtl/trc_channel.sv,$(sort $(wildcard $(TOP_ROOT)/rtl/*.sv)))
@@ -21,7 +22,7 @@ CHANNEL_GDS ?= $(TOP_ROOT)/build/channel/9_final.gds
 TOP_ORFS_RESULTS := $(TOP_BUILD)/orfs/results/asap7/trc_top/base
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_SHIFT_SDC ?= $(TOP_ROOT)/constraints/trc_top_shift.sdc
-TOP_ENV := TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) NUM_CORES=$(NUM_CORES) \
+TOP_ENV := TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) NUM_CORES=$(TOP_CORES) \
   CHANNEL_LEF=$(CHANNEL_LEF) CHANNEL_LIB=$(CHANNEL_LIB) CHANNEL_FAST_LIB=$(CHANNEL_FAST_LIB)
 
 # run one OpenROAD stage with its log
@@ -63,7 +64,7 @@ TOP_DEAD_CELLS_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7s
 $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) $(CHANNEL_LEF) $(CHANNEL_LIB) $(TOP_FLOW_DIR)/trc_top_config.mk
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW_DIR)/trc_top_config.mk WORK_HOME=$(TOP_BUILD)/orfs \
-	  NUM_CORES=$(NUM_CORES) TOP_RTL="$(TOP_RTL)" TOP_SDC=$(TOP_SDC) \
+	  NUM_CORES=$(TOP_CORES) TOP_RTL="$(TOP_RTL)" TOP_SDC=$(TOP_SDC) \
 	  CHANNEL_LEF=$(CHANNEL_LEF) CHANNEL_LIB=$(CHANNEL_LIB) DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	  $(TOP_ORFS_RESULTS)/1_2_yosys.v > $(TOP_BUILD)/logs/synth.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/logs/synth.log; exit 1)
@@ -102,7 +103,13 @@ top-cts: $(TOP_BUILD)/cts_hold.odb
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb $(CHANNEL_LIB) $(TOP_FLOW_DIR)/trc_top_cts.tcl $(TOP_FLOW_DIR)/trc_top_clock.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_cts.tcl,cts)
 
-$(TOP_BUILD)/cts_repair.odb: $(TOP_BUILD)/cts.odb $(TOP_FLOW_DIR)/trc_top_cts_repair.tcl
+# Stitch the top's chains again in the order of the clock tree, so that neighbours in a chain share their
+# clock path and need no hold buffers in shift
+$(TOP_BUILD)/scan_order.odb: $(TOP_BUILD)/cts.odb $(TOP_FLOW_DIR)/trc_top_scan_order.tcl
+	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_scan_order.tcl,scan_order)
+	@grep "^scan order: chain . clock order" $(TOP_BUILD)/logs/scan_order.log
+
+$(TOP_BUILD)/cts_repair.odb: $(TOP_BUILD)/scan_order.odb $(TOP_FLOW_DIR)/trc_top_cts_repair.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_cts_repair.tcl,cts_repair)
 
 $(TOP_BUILD)/cts_hold.odb: $(TOP_BUILD)/cts_repair.odb $(CHANNEL_FAST_LIB) $(TOP_FLOW_DIR)/trc_top_cts_hold.tcl
@@ -148,8 +155,23 @@ $(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_setup.spef $(TOP_FLOW_DIR)/trc_top_e
 $(TOP_BUILD)/fill.odb: $(TOP_BUILD)/eco_hold.odb $(TOP_FLOW_DIR)/trc_top_fill.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_fill.tcl,fill)
 
+# The partitions' clock band behind their clk_core pins, from a flat session of the filled top with the
+# partition's netlist and extraction at SS
+TOP_CHANNEL_NETLIST ?= $(CHANNEL_VIEWS)/trc_channel.v
+TOP_CHANNEL_SPEF ?= $(CHANNEL_VIEWS)/trc_channel.spef
+$(TOP_BUILD)/partition_band.txt: $(TOP_BUILD)/fill.spef $(TOP_CHANNEL_NETLIST) $(TOP_CHANNEL_SPEF) \
+  $(TOP_ROOT)/scripts/top_partition_band.tcl $(TOP_ROOT)/scripts/top_clock_session.tcl
+	cd $(TOP_ROOT) && FLAT_MODE=func FLAT_CORNER=SS FLAT_TOP_NETLIST=$(TOP_BUILD)/fill.v FLAT_TOP_SPEF=$< \
+	  FLAT_CHANNEL_NETLIST=$(TOP_CHANNEL_NETLIST) FLAT_CHANNEL_SPEF=$(TOP_CHANNEL_SPEF) \
+	  FLAT_WORK=$(TOP_BUILD)/reports/band PARTITION_BAND=$@ \
+	  sta -no_splash -threads 1 -exit scripts/top_partition_band.tcl > $(TOP_BUILD)/logs/partition_band.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/logs/partition_band.log; exit 1)
+	@grep "^partition band: clk" $(TOP_BUILD)/logs/partition_band.log
+	@tail -n 1 $(TOP_BUILD)/logs/partition_band.log | grep -q ": PASS" || (rm -f $@; exit 1)
+
 # Trim the clock's skew across both levels by Vt swaps on the filled database's extraction; the wires stand
-$(TOP_BUILD)/clock_trim.odb: $(TOP_BUILD)/fill.spef $(TOP_FLOW_DIR)/trc_top_clock_trim.tcl $(TOP_FLOW_DIR)/trc_top_clock.tcl
+$(TOP_BUILD)/clock_trim.odb: $(TOP_BUILD)/fill.spef $(TOP_BUILD)/partition_band.txt $(TOP_FLOW_DIR)/trc_top_clock_trim.tcl \
+  $(TOP_FLOW_DIR)/trc_top_clock.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_clock_trim.tcl,clock_trim)
 	@grep "^clock trim:" $(TOP_BUILD)/logs/clock_trim.log | tail -3
 
@@ -224,7 +246,7 @@ top-all: top-gds top-netlist-check
 
 # full sign-off of the routed top, after the partition's own
 top-signoff: $(TOP_BUILD)/final.gds
-	cd $(TOP_ROOT) && signoff run signoff/trc_top.toml --out $(TOP_BUILD)/signoff -j $(NUM_CORES)
+	cd $(TOP_ROOT) && signoff run signoff/trc_top.toml --out $(TOP_BUILD)/signoff -j $(TOP_CORES)
 
 # bump feed points for sign-off's power sources; the generated file is kept with the flow
 $(TOP_FLOW_DIR)/trc_top_bumps.toml: $(TOP_BUILD)/pdn.odb $(TOP_ROOT)/scripts/top_bumps.tcl
@@ -232,7 +254,7 @@ $(TOP_FLOW_DIR)/trc_top_bumps.toml: $(TOP_BUILD)/pdn.odb $(TOP_ROOT)/scripts/top
 
 # constraints and taps on the placed database
 top-early: $(TOP_BUILD)/placed.odb
-	cd $(TOP_ROOT) && signoff run signoff/trc_top.toml -j $(NUM_CORES) --early $< --out $(TOP_BUILD)/early
+	cd $(TOP_ROOT) && signoff run signoff/trc_top.toml -j $(TOP_CORES) --early $< --out $(TOP_BUILD)/early
 
 top-clean:
 	rm -rf $(TOP_BUILD)/orfs $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/*.odb $(TOP_BUILD)/synth.v

@@ -528,10 +528,30 @@ proc delay_top_root {} {
 # one. At SS its arrivals came out at 1.076 and 0.923 times the nominal ones, so the insertion itself costs
 # about 65 ps of the 100 ps limit and every sink of both levels must sit within about 33 ps nominal. The
 # trim estimates that figure from this session's arrivals: the top's sinks from their own derated arrivals,
-# each partition's registers from the arrival at its clk_core pin and the band and late derate that run 13's
-# flat report at SS gave for them (offsets from the pin's nominal arrival; early derate taken as 0.92).
-set trim_partition_band {clk_core {169.5 196.0 1.0792} clk_h {186.3 188.8 1.0767} clk_q {185.6 188.0 1.0757}}
-set trim_partition_early 0.92
+# and each partition's registers from the derated arrivals at its clk_core pin and the band of its registers
+# behind that pin, which a flat session of the filled top with the partition's netlist and extraction
+# measured (scripts/top_partition_band.tcl).
+proc trim_read_band {file} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set ::trim_partition_band {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^(clk_core|clk_h|clk_q) \{(-?[\d.]+) (-?[\d.]+)\}$} $line -> family low high]} {
+      error "$file: unreadable line '$line'"
+    }
+    dict set ::trim_partition_band $family [list $low $high]
+  }
+  foreach family {clk_core clk_h clk_q} {
+    if {![dict exists $::trim_partition_band $family]} {
+      error "$file gives no band for $family"
+    }
+  }
+  puts "clock trim: partition band $::trim_partition_band"
+}
 
 # The derated early and late rising arrivals (ps) of a pin by clock family, from each clock's edge
 proc trim_arrivals {pin} {
@@ -621,11 +641,10 @@ proc trim_update {sinks} {
       if {![dict exists $found {clk_core min}] || ![dict exists $found {clk_core max}]} {
         error "no clk_core arrival at $sink"
       }
-      set nominal [expr {([dict get $found {clk_core min}] + [dict get $found {clk_core max}]) / 2.0}]
       dict for {family band} $::trim_partition_band {
-        lassign $band low high late
-        dict set estimate $family [list [expr {$::trim_partition_early * ($nominal + $low)}] \
-          [expr {$late * ($nominal + $high)}]]
+        lassign $band low high
+        dict set estimate $family [list [expr {[dict get $found {clk_core min}] + $low}] \
+          [expr {[dict get $found {clk_core max}] + $high}]]
       }
     } else {
       foreach clock {clk_core clk_h clk_q} {

@@ -16,6 +16,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] trc_top_constrain.tcl]
 set_thread_count $::env(NUM_CORES)
 source [file join [file dirname [info script]] trc_top_clock.tcl]
+trim_read_band $top_build/partition_band.txt
 report_worst_slack -max
 report_worst_slack -min
 

@@ -23,13 +23,20 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
   $(CHANNEL_LIB)
 
-# Map at the slow corner, flops and clock buffers in LVT. SLVT is left out because the top's
-# paths are short and the specification caps SLVT at 35% of cells.
+# Map at the slow corner with RVT first, so that the flops come out RVT. They draw less power than LVT
+# ones, and their slower clock-to-output covers most scan-shift hops' hold. The placement repair takes LVT
+# where a path needs it. SLVT is left out because the top's paths are short and the specification caps
+# SLVT at 35% of cells.
 export CORNER = WC
-export ASAP7_USE_VT = LVT RVT
+export ASAP7_USE_VT = RVT LVT
 export ADDER_MAP_FILE =
-export ABC_AREA = 0
 
-# Keep the top's modules so that its cells carry their unit's name
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Map for area. Placement repair speeds the few paths that need it, and mapping for delay had given
+# 24,021 cells against an estimate of 14,000.
+export ABC_AREA = 1
+
+# Flatten, with the instance names that the kept modules gave, so that logic is shared across the units'
+# boundaries. A separator other than / would rename every register and clock gate that the constraints
+# and scripts name.
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_HIER_SEPARATOR = /

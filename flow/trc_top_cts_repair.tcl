@@ -1,7 +1,7 @@
 # trc_top timing repair after the clock tree, slow corner
 
 source [file join [file dirname [info script]] trc_top_setup.tcl]
-read_db $top_build/cts.odb
+read_db $top_build/scan_order.odb
 
 # Constrain with the tree built, so that the port budgets count from the registers' mean clock arrival
 set ::clock_tree_built 1

@@ -10,17 +10,20 @@ lassign [dict get $steps $step] lib_corner input output
 source [file join [file dirname [info script]] trc_top_setup.tcl]
 read_db $top_build/$input.odb
 
+# Read the routed wires' parasitics, extracted in a session of their own, because extraction drops the
+# router's patches from the database. Nets that the repair changes fall back to placement estimates,
+# not to wire load models. The parasitics come before the constraints, so that each mean-arrival reference
+# is the register that sign-off picks on the same wires.
+set eco_spef $top_build/$input.spef
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+read_spef $eco_spef
+
 # constrain with the tree built
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] trc_top_constrain.tcl]
 set_thread_count $::env(NUM_CORES)
-
-# Read the routed wires' parasitics, extracted in a session of their own, because extraction drops the
-# router's patches from the database. Nets that the repair changes fall back to placement estimates,
-# not to wire load models.
-set eco_spef $top_build/$input.spef
-estimate_parasitics -placement
-read_spef $eco_spef
+puts "eco: $input at $lib_corner on its own extraction, as sign-off reads it"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -55,6 +58,10 @@ if {$step eq "setup"} {
   # No buffer removal: removing a buffer merges two routed nets, and the incremental global route then stopped
   # the stage with GRT-0703 (no segment at a pin) in the release run of d0238d6.
   repair_timing -setup -setup_margin 20 -skip_buffer_removal
+
+  # recover power by Vt on the paths that keep more than the margin
+  source [file join [file dirname [info script]] trc_top_power.tcl]
+  puts "power: [recover_vt 20.0 {200 100 60 40}] cells now RVT"
 } else {
   repair_timing -hold -hold_margin 5
 }

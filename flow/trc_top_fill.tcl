@@ -10,3 +10,8 @@ check_placement -verbose
 global_connect
 
 write_db $top_build/fill.odb
+
+# write the netlist for the flat session that measures the partitions' clock band
+write_verilog -remove_cells [concat {*}[lmap tag $vt_tags {
+  list TAPCELL_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}]] $top_build/fill.v

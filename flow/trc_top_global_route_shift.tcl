@@ -12,8 +12,10 @@ source [file join [file dirname [info script]] trc_top_constrain.tcl]
 unset_case_analysis [get_ports test_mode]
 set_thread_count $::env(NUM_CORES)
 
-# repair hold with global route parasitics, rerouting what moved
-set route_hold_margin 18
+# Repair hold with global route parasitics, rerouting what moved. The margin is the worst amount by which
+# global route read a scan input's hold slack above sign-off's in run 14, among the inputs that it left
+# within 25 ps of its margin (scripts/top_shift_hold_slacks.tcl on both databases).
+set route_hold_margin 14.7
 estimate_parasitics -global_routing
 report_worst_slack -min
 repair_timing -hold -hold_margin $route_hold_margin

@@ -5,9 +5,38 @@ read_db $top_build/pdn.odb
 source [file join [file dirname [info script]] trc_top_constrain.tcl]
 set_thread_count $::env(NUM_CORES)
 
+# Remove the fanout buffers of synthesis, which knew no placement. The repair after placement buffers the
+# placed nets again where they need it. The buffers on ports stay, held by dont-touch, or the constant
+# outputs would lose their own nets.
+set port_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getBTerms]]} {
+      lappend port_buffers $inst
+      $inst setDoNotTouch 1
+      break
+    }
+  }
+}
+remove_buffers
+foreach inst $port_buffers {
+  $inst setDoNotTouch 0
+}
+puts "place: [llength $port_buffers] buffers on ports kept"
+
 # Spread tie cells so that no tie drives pins far apart
-repair_tie_fanout -separation 2 [get_lib_pins TIELOx1_ASAP7_75t_L/L]
-repair_tie_fanout -separation 2 [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
+foreach tag $vt_tags {
+  if {[llength [get_cells -quiet -filter "ref_name == TIELOx1_ASAP7_75t_$tag" *]]} {
+    repair_tie_fanout -separation 2 [get_lib_pins TIELOx1_ASAP7_75t_$tag/L]
+  }
+  if {[llength [get_cells -quiet -filter "ref_name == TIEHIx1_ASAP7_75t_$tag" *]]} {
+    repair_tie_fanout -separation 2 [get_lib_pins TIEHIx1_ASAP7_75t_$tag/H]
+  }
+}
 
 # Buffer every port before placement. A buffer that the resizer puts on a port's net later names the
 # port's side anew and leaves the port's name on the inner net, which write_verilog then joins to the

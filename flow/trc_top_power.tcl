@@ -1,0 +1,106 @@
+# trc_top power recovery by Vt swaps
+
+# the same cell in another Vt flavour, or "" where the kit has none
+proc vt_twin {master_name tag} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master_name -> stem]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster $stem$tag]
+  return [expr {$twin eq "NULL" ? "" : $twin}]
+}
+
+# the worst setup slack (ps) through any pin of an instance
+proc instance_slack {cell} {
+  set worst ""
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} {
+      continue
+    }
+    set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+  }
+  return $worst
+}
+
+# the worst setup slack (ps)
+proc worst_setup {} {
+  sta::find_timing
+  return [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+}
+
+# whether a clock reaches an instance's output as a clock, which makes it part of a clock tree
+proc in_clock_network {cell} {
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[llength [get_property $pin clocks]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Swap LVT cells of the data path and the registers to RVT where their setup slack allows, from the most
+# slack down, and take back the swaps on each path that falls below the margin. Clock tree cells stay, so
+# the skew stands. The swap keeps the footprint and the pins, so the wires stand. An RVT cell draws less
+# internal and leakage power than its LVT twin and only slows its paths, which helps hold.
+proc recover_vt {margin thresholds} {
+  set swapped [dict create]
+  set floor [worst_setup]
+  foreach threshold $thresholds {
+    sta::find_timing
+    set batch {}
+    foreach cell [get_cells *] {
+      set inst [sta::sta_to_db_inst $cell]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$inst isDoNotTouch] || ![string match *_ASAP7_75t_L [$master getName]]} {
+        continue
+      }
+      if {[string match ICG* [$master getName]] || [in_clock_network $cell]} {
+        continue
+      }
+      set twin [vt_twin [$master getName] R]
+      if {$twin eq ""} {
+        continue
+      }
+      set slack [instance_slack $cell]
+      if {$slack ne "" && $slack >= $threshold} {
+        lappend batch [list [get_full_name $cell] $inst $master $twin]
+      }
+    }
+    foreach entry $batch {
+      lassign $entry name inst master twin
+      $inst swapMaster $twin
+      dict set swapped $name [list $inst $master]
+    }
+
+    # take back the swaps on every path below the margin, until no such path holds a swapped cell
+    set reverted 0
+    while {1} {
+      sta::find_timing
+      set found 0
+      foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+          -slack_max [expr {$margin - 0.001}] -sort_by_slack] {
+        foreach point [get_property $path points] {
+          set name [get_full_name [[get_property $point pin] instance]]
+          if {[dict exists $swapped $name]} {
+            lassign [dict get $swapped $name] inst master
+            $inst swapMaster $master
+            dict unset swapped $name
+            incr found
+          }
+        }
+      }
+      if {!$found} {
+        break
+      }
+      incr reverted $found
+    }
+    set worst [worst_setup]
+    # a swapped cell also loads its drivers a little differently, which moves paths that do not pass it
+    if {$worst < min($margin, $floor) - 0.5} {
+      error [format "power: worst setup slack %.1f ps after the swaps at %.0f ps" $worst $threshold]
+    }
+    puts [format "power: %d cells swapped to RVT at %.0f ps of slack or more, %d taken back, %d in all" \
+      [llength $batch] $threshold $reverted [dict size $swapped]]
+  }
+  return [dict size $swapped]
+}
