@@ -20,6 +20,12 @@ trim_read_band $top_build/partition_band.txt
 report_worst_slack -max
 report_worst_slack -min
 
+# Recover power first by Vt swaps on the data paths that keep 20 ps of setup, the setup ECO's margin, on
+# the extraction of the routed wires, which the swaps keep. Made in the setup ECO after its reroute, the
+# swaps were judged on that session's parasitics and left -99 ps at the extraction (run 15b).
+source [file join [file dirname [info script]] trc_top_power.tcl]
+puts "power: [recover_vt 20.0 {200 100 60 40}] cells now RVT"
+
 # The last routing left the derated skew across both levels above 100 ps at SS in run 13 (114.3 ps clk_core):
 # the partitions' registers came 8 to 14 ps after the top's, whose own leaves spread over 36 ps. A swap between
 # Vt flavours keeps the footprint and the pins, so the wires stand and the flat report reads the same SPEF.

@@ -8,18 +8,96 @@ if {![dict exists $steps $step]} {
 }
 lassign [dict get $steps $step] lib_corner input output
 source [file join [file dirname [info script]] trc_top_setup.tcl]
+
+# Nets whose routed wire has a point on a gcell line inside one of the net's own pins. The detailed router
+# cuts its wires at the edges of its work boxes, which lie on the gcell grid, and the database keeps each
+# cut as the end of a wire. Read back from the database, such an end inside a pin passes for the pin's
+# connection in the box on that side of the line, and detailed_route stops with DRT-1231 when none of the
+# pin's access points lies in that box: in run 14 net6551 ended at x 239.400 on the SE pin (M2, x 239.377
+# to 240.395) of gen_bank[4].u_bank/gen_hold[3].word[27], which no repair touched. The same database with
+# nothing changed stops there too.
+proc pin_edge_nets {block} {
+  set grid [$block getGCellGrid]
+  set on_x [dict create]
+  foreach x [$grid getGridX] {
+    dict set on_x $x 1
+  }
+  set on_y [dict create]
+  foreach y [$grid getGridY] {
+    dict set on_y $y 1
+  }
+  set decoder [odb::dbWireDecoder]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    # the wire's points on a gcell line, with their layers
+    set ends {}
+    set layer NULL
+    $decoder begin [$net getWire]
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+          || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+        set layer [$decoder getLayer]
+      } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+        set layer [[$decoder getTechVia] getTopLayer]
+      } elseif {$op == $odb::dbWireDecoder_VIA} {
+        set layer [[$decoder getVia] getTopLayer]
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] x y
+        if {$layer ne "NULL" && ([dict exists $on_x $x] || [dict exists $on_y $y])} {
+          lappend ends [list [$layer getName] $x $y]
+        }
+      }
+    }
+    if {![llength $ends]} {
+      continue
+    }
+    # the net's pin shapes
+    set shapes {}
+    foreach iterm [$net getITerms] {
+      foreach shape [$iterm getGeometries] {
+        lassign $shape shape_layer rect
+        lappend shapes [list [$shape_layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[$box getTechLayer] ne "NULL"} {
+            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+    set hit 0
+    foreach end $ends {
+      lassign $end end_layer x y
+      foreach shape $shapes {
+        lassign $shape shape_layer x0 y0 x1 y1
+        if {$shape_layer eq $end_layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        break
+      }
+    }
+    if {$hit} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
 read_db $top_build/$input.odb
 
 # Read the routed wires' parasitics, extracted in a session of their own, because extraction drops the
-# router's patches from the database. Nets that the repair changes fall back to placement estimates,
-# not to wire load models. The parasitics come before the constraints, so that each mean-arrival reference
-# is the register that sign-off picks on the same wires.
+# router's patches from the database, and read them before the constraints as sign-off does. Constrain
+# with the tree built.
 set eco_spef $top_build/$input.spef
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
-read_spef $eco_spef
-
-# constrain with the tree built
+set parasitics_file $eco_spef
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] trc_top_constrain.tcl]
 set_thread_count $::env(NUM_CORES)
@@ -53,15 +131,15 @@ if {$step eq "setup"} {
 # Repair with a margin. In run 11 this session read setup 9 ps better than sign-off after the trunk's
 # rebalance, and flat timing read the output ports another 8 ps worse, against the mean register arrival
 # over both levels, which the partitions' earlier registers set. A margin of 5 ps left -0.1 ps there.
+# Read the parasitics again before the repair, which otherwise stopped on EST-0104 (inconsistent parasitics
+# state) after the leaf trim in run 15b
+estimate_parasitics -placement
+read_spef $eco_spef
 if {$step eq "setup"} {
   repair_design -slew_margin 10 -cap_margin 10
   # No buffer removal: removing a buffer merges two routed nets, and the incremental global route then stopped
   # the stage with GRT-0703 (no segment at a pin) in the release run of d0238d6.
   repair_timing -setup -setup_margin 20 -skip_buffer_removal
-
-  # recover power by Vt on the paths that keep more than the margin
-  source [file join [file dirname [info script]] trc_top_power.tcl]
-  puts "power: [recover_vt 20.0 {200 100 60 40}] cells now RVT"
 } else {
   repair_timing -hold -hold_margin 5
 }
@@ -77,7 +155,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend buckets [list [expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]] $inst
 }
-# A swap between Vt flavours keeps the footprint and the pins, so its wires stand.
+# A swap between Vt flavours keeps the footprint and the pins, so it needs no reroute of its own. The
+# incremental global route below still drops the wires of its nets, and the router routes them again.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -141,6 +220,19 @@ puts "[llength $changed] cells changed, $neighbours neighbours, $markers nets at
 
 # Reroute the touched nets from new guides. With nothing touched the routing stands as it was.
 global_route -end_incremental -congestion_report_file $top_build/reports/${output}_congestion.rpt
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "eco: $unrouted nets without a wire after the incremental global route"
+# Route the nets that end on a gcell line inside their own pin again too (see pin_edge_nets)
+set edge_nets [pin_edge_nets $block]
+foreach net $edge_nets {
+  dict set touched [$net getName] $net
+}
+puts "eco: [llength $edge_nets] nets end on a gcell line inside their own pin, [dict size $touched] nets to reroute"
 if {[dict size $touched]} {
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
@@ -177,6 +269,10 @@ if {[dict size $touched]} {
       }
     }
     puts "eco: detailed route failed ($message), routing all $rerouted nets again from their guides"
+    # The failed call leaves its markers in the router: the next call in this session counts them and writes
+    # them to the report, but no worker checks them again (1,571 markers over 60 iterations in run 14, where
+    # the wires had none). pin_access starts the router over from the database.
+    pin_access
   }
 }
 report_design_area

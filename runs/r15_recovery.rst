@@ -72,3 +72,147 @@ What this decides:
   8.14 mW, and the best footprint-keeping swap tried (flops to RVT, SLVT
   logic to LVT) saves 0.255 mW a copy, 0.8% of the chip, at +71.3 ps of
   setup and with new timing views for both levels to sign off again.
+
+Synthesis for area
+------------------
+
+The top was mapped by ABC's delay script with every unit kept as a module
+(24,021 cells). Three attempts were read, the last one through placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - of which INVx1 / BUFx2
+   * - delay script, units kept (run 14, at synthesis)
+     - 24,021
+     - 4,257 / 1,613
+   * - 1: area script, units kept (at synthesis)
+     - 21,250
+     - 3,099 / 1,362
+   * - 2: area script, flattened (at synthesis, 15b)
+     - 20,274
+     - 3,497 / 1,652
+   * - 3: attempt 2 less ABC's fanout buffers (entering placement, 15b)
+     - 18,605
+     - 3,497 / 7
+
+With the units kept, 1,700 inverters sat between a flop's QN and its unit's
+output port, where ABC could not take them into the logic. Flattened, the
+inverters stay: the kit's scan flops have only QN, and ABC keeps an
+inverter in front of a gate that has no twin with an inverted input. The
+BUFx2 cells are ABC's fanout buffers, which the place stage removes (1,669),
+so 18,605 cells enter placement. The flattened netlist keeps the kept
+modules' instance names with ``/`` as separator, so the constraints and
+scripts name the same registers and clock gates as before.
+
+The placed paths of the first run (15a, LVT first) met with +31.3 ps after
+the placement repair, with ideal clocks. The worst ran from the evaluation
+port's request registers to bank 6's read pointer and to the SRAMs' address
+and write-data pins, which the repair had sped; no unit needed the delay
+script. The target of 18,000 cells at synthesis is missed after these
+three attempts, at 20,274 cells at synthesis and 18,605 entering placement:
+the 3,497 inverters that the QN-only flops need are what remains above it.
+
+Scan chains in the order of the clock tree
+------------------------------------------
+
+Run 14 stitched the top's chains after global placement in serpentine bands
+across the die, so 2,477 of chain 0's 4,000 hops joined registers on
+clock leaves that were not even siblings. Every scan input's hold check is also timed in the
+functional mode, because the scan flops' Liberty puts no condition on it, so
+the functional hold repair at FF (clock tree and global route stages, 10 and
+18 ps margin) bought each such hop out of its leaves' derated difference
+with buffers: 6,361 of the 8,789 hold buffers at global route sat at scan
+inputs.
+
+The new stage ``flow/trc_top_scan_order.tcl`` runs after the clock tree. It
+traces each chain from its scan-in buffer to its scan-out buffer, sorts the
+registers by their clock path from the root (each cell on the path by its
+place on a Hilbert curve over the die, the register last), stitches them
+again in that order, removes the wire buffers left without loads, traces
+the chains again and repairs the new nets. The chains keep their registers,
+clocks and ports. The flops also come out of synthesis in RVT now, whose
+longer clock-to-output covers most of a hop's hold requirement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain 0 (``clk_core``, 4,001 registers)
+     - hops on one leaf
+     - on sibling leaves
+     - others
+     - length between registers
+   * - placed order (15b)
+     - 855
+     - 506
+     - 2,639
+     - 10.0 mm
+   * - clock tree order (15b)
+     - 3,605
+     - 78
+     - 317
+     - 18.8 mm
+
+The shift hold margin at global route was 18 ps. It is now 14.7 ps, the
+largest amount by which global route read a scan input's hold slack above
+sign-off's in run 14, among the 2,001 inputs that global route had left within
+25 ps of slack (``scripts/top_hold_slacks.tcl`` on run 14's
+``global_route_shift.odb`` and on its final database with the final
+extraction, FF, shift mode). In the functional mode the same comparison gives
+2.6 ps at register data inputs, 14.7 ps at scan inputs and 18.0 ps at the
+SRAMs' inputs, so the functional margin of 18 ps stays, for the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold buffers at global route (``scripts/top_hold_buffers.tcl``)
+     - run 14
+     - 15a (LVT flops)
+     - 15b (RVT flops)
+   * - total
+     - 8,789
+     - 3,355
+     - 1,039
+   * - at scan inputs
+     - 6,361
+     - 2,325
+     - 18
+   * - from input ports
+     - 426
+     - 413
+     - 713
+
+Routing ECO: pin access and parasitics order
+--------------------------------------------
+
+The setup ECO's partial reroute had stopped on a pin without an access point
+(DRT-1231) in runs 11, 13 and 14. On run 14's databases the cause was not
+the repair. ``detail_route.odb`` read in a fresh session with nothing
+changed and routed again stops on the same pin
+(``gen_bank[4].u_bank/gen_hold[3].word[27]`` SE). The router cuts its wires
+at the edges of its work boxes, which lie on the gcell grid, and the
+database keeps each cut as the end of a wire. The SE net's M2 wire ended at
+x 239.400 um, a gcell line, inside the SE pin's M2 strip (239.377 to
+240.395 um). Read back from the database, such an end passes for the pin's
+connection in the box on that side of the line, and the router stops when
+none of the pin's access points lies in that box. 79 nets of run 14's routed
+top had a wire end on a gcell line inside one of their own pins. The ECO now
+routes those nets again with the touched ones (``pin_edge_nets`` in
+``flow/trc_top_eco.tcl``). Run 14's setup stage repeated with this change
+(4 threads, outside the flow) ended its detailed route at 3,154, 72, 31 and
+0 markers, with no DRT-1231.
+
+The retry after DRT-1231 had stayed at 1,571 markers for 60 iterations
+because a failed ``detailed_route`` leaves its markers in the router's
+in-memory design, where the next call in the session counts them and writes
+them to the report while no worker checks them again. A check of run 14's
+``eco_setup.odb`` found no shorts. The retry now calls ``pin_access`` first,
+which starts the router over from the database.
+
+The ECO stages now read the extraction before the constraints, as sign-off
+and the clock trim do (``parasitics_file`` in
+``flow/trc_top_constrain.tcl``). In that order the resizer stopped on
+EST-0104 (inconsistent parasitics state) after the setup ECO's leaf trim, so
+the stage reads the extraction once more just before the repair.
