@@ -388,10 +388,14 @@ Scan
 
 A copy has 15 scan chains, each on one clock tree and with no lockup latch.
 Chains 0 to 2 are the top's, and chain ``3 + 3c + k`` is chain ``k`` of
-partition ``c`` (interface description, section trc_top ports). The lengths
-and inversions are those of ``make scan-flush`` on the final databases of
-run 11 and run 10 (``build/top/scan_chains.txt`` and the partition's chain
-list).
+partition ``c`` (interface description, section trc_top ports). From release
+1.1 on, the top's chains run in the order of the clock tree: the registers of
+one clock leaf follow each other, and the leaves follow their branches
+(``flow/trc_top_scan_order.tcl``). The order is written to
+``build/top/scan_chains.txt``, one register a line from ``scan_in`` to
+``scan_out``, and it changes with every build of the top. The lengths and
+inversions are those of ``make scan-flush`` on the final databases of run 14;
+the restitching keeps each chain's registers, so they hold for release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -403,8 +407,8 @@ list).
      - end to end
    * - 0
      - top ``clk_core``
-     - 4,000
-     - not inverting
+     - 4,001
+     - inverting
    * - 1
      - top ``clk_h``
      - 506
@@ -480,9 +484,10 @@ Open items
   +5.5 ps (the evaluation port's outputs), all in run 14.
 * Neither the kit nor the specification gives a current-density limit, so the
   strap current at the bank stacks is reported but not judged.
-* The top of runs 13 and 14 has 6,926 hold buffers, 6,362 of them at scan inputs on
-  shift hops with no logic (``scripts/top_hold_buffers.tcl``); the chains are
-  stitched by place, not by clock branch.
+* Release 1.1 is not signed off. Run 15b, its development run of the top,
+  has 1,043 hold buffers, 18 of them at scan inputs (run 14: 8,509 and
+  6,362, ``scripts/top_hold_buffers.tcl``), and its own cells drew 6.63 mW in
+  the workload against 6.75 mW in run 14 (run record of run 15).
 * The ``trc_top`` Liberty views time the register and stream ports against
   one ``clk_core`` cycle, because a timing model carries no divided clock.
 * The hand-off SDC fits one netlist. Write it again after every change of the

@@ -25,6 +25,7 @@ report_worst_slack -min
 # swaps were judged on that session's parasitics and left -99 ps at the extraction (run 15b).
 source [file join [file dirname [info script]] trc_top_power.tcl]
 puts "power: [recover_vt 20.0 {200 100 60 40}] cells now RVT"
+puts "power: [repair_limits_vt] drivers sped for slew and capacitance limits"
 
 # The last routing left the derated skew across both levels above 100 ps at SS in run 13 (114.3 ps clk_core):
 # the partitions' registers came 8 to 14 ps after the top's, whose own leaves spread over 36 ps. A swap between

@@ -28,6 +28,43 @@ proc worst_setup {} {
   return [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
 }
 
+# An RVT driver is weaker, so a cell whose output already switches slowly stays: the kit's slew limit
+# is 320 ps, and a swapped BUFx3 took its load to 389 ps in run 15b
+set recover_slew_ceiling 200.0
+
+# the slowest transition (ps) at an instance's outputs
+proc output_slew {cell} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# the cells that drive a pin over its slew or capacitance limit
+proc limit_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      lappend drivers [get_full_name [$driver instance]]
+    }
+  }
+  return $drivers
+}
+
 # whether a clock reaches an instance's output as a clock, which makes it part of a clock tree
 proc in_clock_network {cell} {
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
@@ -59,6 +96,9 @@ proc recover_vt {margin thresholds} {
       }
       set twin [vt_twin [$master getName] R]
       if {$twin eq ""} {
+        continue
+      }
+      if {[output_slew $cell] > $::recover_slew_ceiling} {
         continue
       }
       set slack [instance_slack $cell]
@@ -94,6 +134,15 @@ proc recover_vt {margin thresholds} {
       }
       incr reverted $found
     }
+    # take back the swaps that drive a pin over its slew or capacitance limit
+    foreach name [limit_drivers] {
+      if {[dict exists $swapped $name]} {
+        lassign [dict get $swapped $name] inst master
+        $inst swapMaster $master
+        dict unset swapped $name
+        incr reverted
+      }
+    }
     set worst [worst_setup]
     # a swapped cell also loads its drivers a little differently, which moves paths that do not pass it
     if {$worst < min($margin, $floor) - 0.5} {
@@ -103,4 +152,32 @@ proc recover_vt {margin thresholds} {
       [llength $batch] $threshold $reverted [dict size $swapped]]
   }
   return [dict size $swapped]
+}
+
+# Speed the drivers of pins over their slew or capacitance limit by Vt swaps, RVT to LVT to SLVT, which keep
+# the wires. A pin that the setup ECO's repair left over its slew limit (run 15b) is met this way.
+proc repair_limits_vt {{rounds 3}} {
+  set swaps 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    sta::find_timing
+    set drivers [lsort -unique [limit_drivers]]
+    if {![llength $drivers]} {
+      break
+    }
+    foreach name $drivers {
+      set inst [sta::sta_to_db_inst [get_cells $name]]
+      set master_name [[$inst getMaster] getName]
+      set faster [expr {[string match *_ASAP7_75t_R $master_name] ? "L" : "SL"}]
+      set twin [vt_twin $master_name $faster]
+      if {$twin eq "" || [string match *_ASAP7_75t_SL $master_name]} {
+        error "power: $name drives a pin over its limit and has no faster Vt"
+      }
+      $inst swapMaster $twin
+      incr swaps
+    }
+  }
+  if {[llength [limit_drivers]]} {
+    error "power: pins over their slew or capacitance limit after $rounds rounds of Vt swaps"
+  }
+  return $swaps
 }

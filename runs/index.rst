@@ -185,3 +185,25 @@ changed a decision has a record in this folder.
      - 24,021 at synthesis, 107,528 over both levels
      - 4,417 um2 of cells, die 375.5 x 207.6
      - :doc:`r14_release`
+   * - 15a
+     - trc_top
+     - global route: area mapping, scan chains in clock tree order, LVT flops
+     - +10.0 (global route)
+     - 0
+     - +15.1 (FF, global route)
+     - 0
+     - n/a
+     - 20,274 at synthesis
+     - 3,414 um2 of cells placed
+     - :doc:`r15_recovery`
+   * - 15b
+     - trc_top
+     - final (development run on the committed partition views): RVT flops, power recovery, routing ECO fixes
+     - +18.8 (flat, first final)
+     - 0
+     - +5.7 (flat, FF, first final)
+     - 0
+     - 0
+     - 20,274 at synthesis, 24,593 placed
+     - 3,736.8 um2 of cells
+     - :doc:`r15_recovery`

@@ -216,3 +216,70 @@ and the clock trim do (``parasitics_file`` in
 ``flow/trc_top_constrain.tcl``). In that order the resizer stopped on
 EST-0104 (inconsistent parasitics state) after the setup ECO's leaf trim, so
 the stage reads the extraction once more just before the repair.
+
+Run 15b to the final database
+-----------------------------
+
+Run 15b built the top from synthesis to GDS at 12 threads on the committed
+partition views. The setup ECO read the detailed route's extraction at
+-6.9 ps (in sign-off's order), repaired to +20.0 ps in its own session, and
+its extraction then read +18.5 ps. Its reroute ended at 0 markers, and so
+did the hold ECO's, which added 4 hold buffers.
+
+The first final database of 15b went through the flat reports and most of
+sign-off. Sign-off failed one group: ``electrical``, a pin over the slew
+limit (``place8088/A``, 388.7 ps against 320 ps at SS), which every
+extraction since the detailed route had reported and which the setup ECO's
+``repair_design`` had not mended. The session was stopped with DRC and the
+antenna check still running. The trim stage now speeds such a driver by a Vt
+swap after the power recovery, and keeps a cell whose output already switches
+slower than 200 ps out of the recovery; the final database is being built
+again from the trim.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 14
+     - 15b, first final
+   * - cells at synthesis / placed
+     - 24,021 / 34,429
+     - 20,274 / 24,593
+   * - cell area (um2)
+     - 4,417.1
+     - 3,736.8
+   * - hold buffers (at scan inputs)
+     - 8,509 (6,362)
+     - 1,043 (18)
+   * - flat skew at SS (clk_core / clk_h / clk_q, ps)
+     - 96.2 / 86.0 / 79.6
+     - 91.1 / 81.8 / 81.1
+   * - flat skew at FF (ps)
+     - 69.7 / 61.8 / 55.6
+     - 65.6 / 47.7 / 50.3
+   * - insertion at SS (ps)
+     - 470.7 / 461.8 / 465.3
+     - 453.2 / 450.4 / 450.6
+   * - cross-ratio SS / FF (ps)
+     - 92.2 / 59.3
+     - 85.1 / 56.5
+   * - flat setup at SS / hold at FF (ps)
+     - +5.5 / +4.2
+     - +18.8 / +5.7
+   * - top's own power, TT workload (mW)
+     - 6.753
+     - 6.629 (sign-off's power table, summed)
+   * - LVT / RVT / SLVT share of cell area
+     - flops 98.7% LVT, SLVT 0.0%
+     - 2.5% / 97.5% / 0.0%
+
+The top's own power fell by 1.8%, not by the 10% of the target. By the
+power table, grouped by instance name, the flops drew 0.10 mW less, the
+hold buffers 0.04 mW less, the clock tree 0.10 mW less, and the logic
+0.27 mW less, while the placement repair's buffers drew 0.38 mW more (1.07
+mW, 0.91 mW of it switching on the evaluation port's busy nets). Removing
+synthesis's fanout buffers let the repair buffer those nets again by place,
+with more and larger buffers. The clock tree carries 492 balance buffers
+(run 14: 323). A clock tree with BUFx4 as the tree buffer, tried on 15b's
+placed database, gave 576 balance buffers and a register insertion of
+500 ps, so it was not taken.

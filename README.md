@@ -20,44 +20,53 @@ top-picture`, from both levels' final databases).*
 
 ## Status
 
-Release 1.0 is **signed off**: run 14, at commit `0a539bb`. The release run
-(run 14, `make -k signoff` from a fresh clone of commit `0a539bb` with an
-empty `build/`, in one go) ends both levels' full `signoff run` in
-**SIGNOFF PASS** (partition 28 checks, top 30 checks, DRC, LVS, IR drop,
-equivalence and gate-level runs among them), and every one of the project's
-own checks passes: flat timing, insertion, skew and the cross-ratio report
-across both levels at SS and FF, the four-state run, the scan flush, the Vt
-share and the hand-off SDC check. `signoff run --record` and then `signoff
-run --release` of each level on the release run's results end in SIGNOFF
-PASS as well ([runs/r14_release.rst](runs/r14_release.rst)). The RTL was
-frozen at commit `5f3e98d`; two changes after it, each with its reason in its
-commit, removed outputs that nothing read (`ca13222`) and took the bank
-reader's reset from a `clk_core` register for the cross-ratio report
-(`2694ff4`). The figures below come from run 14 unless a row names another
-run ([runs/index.rst](runs/index.rst)); they were written at the commit that
-adds run 14's record.
+Release 1.0 is **signed off**: run 14, at commit `0a539bb`. Its release run
+(`make -k signoff` from a fresh clone of `0a539bb` with an empty `build/`, in
+one go) ended both levels' full `signoff run` in **SIGNOFF PASS**
+(partition 28 checks, top 30 checks), every one of the project's own checks
+passed, and `signoff run --record` and then `--release` of each level ended
+in SIGNOFF PASS ([runs/r14_release.rst](runs/r14_release.rst)).
 
-| target (requirements) | limit | measured | run |
+Release 1.1, the recovery of area and power that closure left behind, is
+**in progress** and not signed off. Its flow is committed: synthesis for
+area, the top's scan chains stitched again in the order of the clock tree
+after it is built, RVT flops, Vt power recovery on the routed top, and the
+fixes to the routing ECO and the clock trim listed below. Run 15b is a
+development run of the top on the committed partition views (the partition
+is not rebuilt for 1.1); its figures come from commit `cf5a098` with the
+trim-stage changes of the commit that records it
+([runs/r15_recovery.rst](runs/r15_recovery.rst)). No release run of 1.1
+(`make signoff` from a fresh clone) has been made.
+
+| target (requirements) | limit | release 1.0 (run 14) | release 1.1 work (run 15b) |
 |---|---|---|---|
-| clk_core period at SS, 0.63 V, 100 C, 5% OCV | 941 ps | partition: setup +136.8 ps at SS, hold +12.5 ps at FF; top (partition views): setup +8.9 ps at SS, hold +4.2 ps at FF; flat over both levels: setup +5.5 ps at SS, hold +4.2 ps at FF | 14 |
-| setup / hold uncertainty | 28 / 8 ps | in every SDC, checked by signoff sdc | 14 |
-| capture throughput | 544 Gb/s | 544.1 Gb/s (bench workload) | bench |
-| readback | 1 word per clk_q cycle | 1.000 | bench |
-| partition cells (estimate 22,000, limit 44,000) | | 22,485 at synthesis | 14 |
-| top cells (estimate 14,000, limit 28,000) | | 24,021 at synthesis; 107,528 over the top and its four partitions | 14 |
-| partition outline (goal) | 6,500 um2 | 6,391.5 um2 | 14 |
-| top outline (goal) | 79,000 um2 | 77,957 um2 (375.5 x 207.6 um) | 14 |
-| partition starting utilization | 52% | 52% at the floorplan, 65.7% routed | 14 |
-| top channels between partitions | 12 um at most | 11.6 um | 14 |
-| routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | 14 |
-| SLVT share | 35% at most | partition 8.2% of cell area (11.0% of cells), top 0.0% (5 clock buffers, 1.3 um2) | 14 |
-| static IR drop, partition share | 0.5% | 0.264% | 14 |
-| static IR drop, top share, bumps as sources | 2.5% | 1.32% | 14 |
-| insertion delay from the block pin, SS | 595 ps clk_core, 714 ps clk_h and clk_q | 470.7 / 461.8 / 465.3 ps (flat, derated) | 14 |
-| clock skew within each clock, across partitions and top | 100 ps | 96.2 / 86.0 / 79.6 ps at SS, 69.7 / 61.8 / 55.6 ps at FF (flat, derated; run 13: 114.3 / 103.3 / 92.1 ps at SS) | 14 |
-| cross-ratio arrival difference | 100 ps | 92.2 ps at SS, 59.3 ps at FF (flat) | 14 |
-| four-state run, dividers in phase | pass | pass (4 runs) | 14 |
-| scan flush through every chain | pass | partition 3 of 3, top 15 of 15 chains on the final databases | 14 |
+| clk_core period at SS, 0.63 V, 100 C, 5% OCV | 941 ps | partition: setup +136.8 ps at SS, hold +12.5 ps at FF; top: setup +8.9 ps at SS, hold +4.2 ps at FF; flat: setup +5.5 ps at SS, hold +4.2 ps at FF | partition as 1.0; top and flat: see run record (sign-off of the final database pending at this commit) |
+| setup / hold uncertainty | 28 / 8 ps | in every SDC, checked by signoff sdc | same SDCs |
+| capture throughput | 544 Gb/s | 544.1 Gb/s (bench workload) | same RTL |
+| readback | 1 word per clk_q cycle | 1.000 | same RTL |
+| partition cells (estimate 22,000, limit 44,000) | | 22,485 at synthesis | as 1.0 |
+| top cells (estimate 14,000, limit 28,000) | | 24,021 at synthesis, 34,429 placed | 20,274 at synthesis, 24,593 placed |
+| top cell area | | 4,417.1 um2 | 3,736.8 um2 |
+| top hold buffers (`scripts/top_hold_buffers.tcl`) | | 8,509, of which 6,362 at scan inputs | 1,043, of which 18 at scan inputs |
+| partition outline (goal) | 6,500 um2 | 6,391.5 um2 | as 1.0 |
+| top outline (goal) | 79,000 um2 | 77,957 um2 (375.5 x 207.6 um) | same floorplan |
+| top channels between partitions | 12 um at most | 11.6 um | same floorplan |
+| routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | same |
+| SLVT share | 35% at most | partition 8.2% of cell area, top 0.0% | top 0.0% |
+| static IR drop, partition share | 0.5% | 0.264% | as 1.0 |
+| static IR drop, top share, bumps as sources | 2.5% | 1.32% | see run record |
+| insertion delay from the block pin, SS | 595 ps clk_core, 714 ps clk_h and clk_q | 470.7 / 461.8 / 465.3 ps (flat, derated) | see run record |
+| clock skew within each clock, across partitions and top | 100 ps | 96.2 / 86.0 / 79.6 ps at SS, 69.7 / 61.8 / 55.6 ps at FF (flat, derated) | see run record |
+| cross-ratio arrival difference | 100 ps | 92.2 ps at SS, 59.3 ps at FF (flat) | see run record |
+| top's own power in the workload (TT) | | 6.753 mW (power_mw 127.22 less macro 120.46) | see run record |
+| four-state run, dividers in phase | pass | pass (4 runs) | same RTL |
+| scan flush through every chain | pass | partition 3 of 3, top 15 of 15 | see run record |
+
+To rebuild release 1.0, check out commit `0a539bb` with an empty `build/`
+and run `make -k signoff NUM_CORES=12`; at that commit the top's thread count
+was not pinned, and run 14 built the top at 12 threads. From release 1.1 on,
+`make signoff` alone builds a release: the partition's thread count is pinned
+at 6 and the top's at 12 (`TOP_CORES`).
 
 ## What is closed and what is open
 
@@ -66,75 +75,61 @@ Closed:
 - The specification, the interface, the review table (each finding names the
   test or run that covers it), the reference model and the chip team's guide
   ([doc/integration.rst](doc/integration.rst)).
-- The RTL of both levels at full size, P = 64. After the freeze an RTL change
-  needs a reason from a report, a review finding or a failing test, written in
-  its commit.
+- The RTL of both levels at full size, P = 64, frozen. Release 1.1 changes no
+  RTL and no test: the testbench is locked, and `tb/` and `tests/` equal the
+  locked copies.
 - The testbenches: 12 runs of the top's bench at both levels and five runs of
   the partition's own bench. Mutants: 30 of 30 and 19 of 20 in the control
   logic at the top, 30 of 30 and 20 of 20 at the partition (18 of 20 with the
   top's bench alone, which binds at a release). Coverage 99.7% of lines and
   99.6% of branches at the top, 100% at the partition. Each surviving mutant
   has an argument in [doc/verification.rst](doc/verification.rst).
-- Both levels from synthesis to GDS in one `make signoff`, each signed off by
-  the `signoff` command (run 14, from a fresh clone, in one go). The
-  partition flow is pinned to 6 threads, the count at which its committed
-  views were built; the release run rebuilt them equal, and the top flow at
-  12 threads repeated run 13's databases bit for bit up to the fill.
-- Flat skew across both levels: 96.2 / 86.0 / 79.6 ps at SS and 69.7 /
-  61.8 / 55.6 ps at FF for `clk_core`, `clk_h` and `clk_q` (run 13: 114.3 /
-  103.3 / 92.1 ps at SS). A clock trim after the fill
-  (`flow/trc_top_clock_trim.tcl`) swaps the Vt flavour of six clock buffers,
-  which keeps every wire: the partitions' trunk, the west spine and two top
-  branches to SLVT, one bank's holding-register branch to RVT
-  ([runs/r14_release.rst](runs/r14_release.rst)).
-- Cross-ratio arrivals across both levels: 92.2 ps at SS, 59.3 ps at FF (run
-  11: 148.6 ps at SS, on the readback's slot gate enables, which now come
-  from a `clk_core` register).
-- Flat timing across both levels at SS and FF in both modes: setup +5.5 ps
-  at SS, hold +4.2 ps at FF. The trim speeds the clock branch of the
-  evaluation port's worst output register, whose budget rests on the mean
-  arrival over both levels.
-- Hand-off: standalone SDCs, one a level, mode and corner, which give
-  sign-off's worst slack within 1 ps in plain OpenSTA; the routed databases,
-  both levels' pin order from the placed pins, and a LEF and Liberty views of
-  `trc_top` as well as of the partition. `make handoff` ran in run 14
-  ([runs/r14_handoff_sdc.txt](runs/r14_handoff_sdc.txt)).
+- Release 1.0, both levels from synthesis to GDS in one `make signoff`, each
+  signed off by the `signoff` command, with every own check passing (run 14).
+- Power and area breakdown of run 14 by unit, stage and kind, reconciled with
+  sign-off's figures (`scripts/power_breakdown.py`,
+  [runs/r14_breakdown.txt](runs/r14_breakdown.txt)).
+- Scan chains in clock tree order (`flow/trc_top_scan_order.tcl`): in run
+  15b 3,605 of chain 0's 4,000 hops share a clock leaf (825 in the placed
+  order), and the top has 1,043 hold buffers, 18 of them at scan inputs (run
+  14: 8,509 and 6,362). The shift hold margin at global route is taken from
+  the correlation of global route with sign-off (14.7 ps).
+- Routing ECO without DRT-1231: the cause was wire ends on gcell lines inside
+  the nets' own pins, which the ECO now reroutes; run 15b's setup ECO ended
+  at 0 markers (runs 11, 13 and 14: DRT-1231, then 1,571 leftover markers).
+  The ECO stages read the extraction before the constraints, as sign-off
+  does.
+- The clock trim takes the partitions' register band from a flat session of
+  the filled top with the partition's netlist and extraction
+  (`scripts/top_partition_band.tcl`), not from figures of run 13.
 - CI (`.ci/run`, which calls `make ci`) passed in a fresh clone with an empty
-  HOME at commit `0a539bb`, in 1,046 s on 5 cores.
+  HOME at commit `dd4581a`, in 1,849 s on 3 cores beside a 12-thread top run
+  (1,046 s on 5 cores at `0a539bb`).
 - Own checks: dead cells after synthesis at both levels, read errors in the
   partition's clock reports, the bank current reported as estimates, and the
   top's hold buffers by kind.
 
 Open:
 
-- Margins are thin: flat skew 3.8 ps under its limit at SS, the top's hold
-  +4.2 ps at FF (bank 6's SRAM data inputs), flat setup +5.5 ps at SS (the
-  evaluation port's outputs). The trim's estimate of the partitions' register
-  band comes from run 13's flat report, so a change of the partition needs
-  it taken again; the flat report, not the estimate, is the check.
-- The setup ECO's partial reroute stops on a pin without an access point
-  (DRT-1231) in runs 11, 13 and 14, and its retry in the same session ends
-  its 64 iterations at 1,571 markers (run 14: 43 minutes for the whole
-  stage) until the hold ECO routes every net again in a session of its own,
-  which ends at 0 markers.
-- The ECO stages read the constraints before the extracted parasitics, so
-  their mean-arrival reference registers are picked on unannotated arrivals,
-  and the setup ECO read its slack 6 ps above sign-off's on the same wires
-  (run 13's final database). Its 20 ps margin covers the difference; the
-  trim stage reads them in sign-off's order.
+- Release 1.1 is not signed off: the full sign-off of run 15b's final top,
+  the hand-off and the release run from a fresh clone remain.
+- Synthesis target of 18,000 cells missed after three attempts: 20,274 at
+  synthesis and 18,605 entering placement, because the kit's scan flops have
+  only QN and 3,497 inverters remain.
+- Top cell area 3,736.8 um2 in run 15b against the target of 3,550 um2: 367
+  BUFx16f of the clock tree's gated subtrees (118 um2) and 492 balance
+  buffers are the largest items left; a trial with BUFx4 tree buffers gave
+  576 balance buffers and 500 ps of insertion, so it was not taken.
+- Top power: the own cells drew 6.63 mW in run 15b's first sign-off session
+  (run 14: 6.75 mW), against the target of 6.08 mW. Hold buffers, flops and
+  logic drew less, but the placement repair's buffers on the evaluation
+  port's busy nets drew 0.38 mW more after synthesis's fanout buffers were
+  removed, and the clock tree has 492 balance buffers (run 14: 323).
+- The setup ECO's `repair_design` left one pin over the slew limit
+  (`place8088/A`, 389 ps against 320 ps at SS) in run 15b; the trim stage
+  now speeds such drivers by Vt.
 - Current density at the bank stacks is not judged, because neither the PDK
-  nor the specification gives a limit (figures in the specification's power
-  grid section are estimates on the SRAMs' typical-only power).
-- Hold buffers at the top: 6,926 in run 13 and so in run 14, whose database is run 13's up to the fill (0 before SRAM inputs, 50
-  across the partition boundary, 426 after input ports, 6,450 between the
-  top's own registers, 6,362 of them at scan inputs); 6,286 in run 11 (74, 0,
-  555 and 5,657, of which 5,530 at scan inputs). A scan input's buffers
-  protect shift hops from one flop's QN straight to the next one's SI
-  (`scripts/top_hold_buffers.tcl`). The one such path read in run 11's shift
-  hold report at FF joins a probe-map register and a bank holding register
-  whose clocks share only the root buffers, so the 5% derate of each side's
-  own clock path and the 8 ps uncertainty stand against a path with no
-  logic. Stitching the chains by clock branch may cut them; not tried.
+  nor the specification gives a limit.
 - The `trc_top` Liberty views time the register and stream ports against one
   `clk_core` cycle, because a timing model carries no divided clock; the
   hand-off SDC times them on their own clocks.
@@ -169,6 +164,7 @@ Other targets:
 | `make top-estimate-clock-report` | the flat clock reports on a stage's global route estimate (default `global_route_shift`), before detailed routing |
 | `make top-picture` | the placement picture above, from both levels' final databases |
 | `make scan-flush`, `make vt-share`, `make top-bank-current` | scan shift through every chain of both final databases, the Vt share and utilization, and the bank stacks' current and drop |
+| `make top-hold-buffers`, `make power-breakdown` | the top's hold buffers by what they protect, and both levels' power and cell area by unit and kind, reconciled with sign-off's figures |
 | `make top-views` | the top's LEF abstract and a Liberty view at SS, TT and FF, one session a corner |
 | `make handoff` | routed database, GDS, netlist, SPEF, LEF, Liberty at SS, TT and FF and the pin order of both levels, and a standalone SDC for each level, mode and corner checked against sign-off's slack, in `build/handoff` |
 | `make signoff` | rebuilds every level from the sources and runs the sign-off and the project's own checks |
