@@ -140,8 +140,8 @@ $(TOP_BUILD)/detail_route.odb: $(TOP_BUILD)/global_route_shift.odb $(TOP_FLOW_DI
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_detail_route.tcl,detail_route)
 	@grep "Number of violations" $(TOP_BUILD)/logs/detail_route.log | tail -1
 
-# timing ECO on the routed database: setup at the slow corner, then hold at the fast one, each on the
-# parasitics extracted from the stage before
+# timing ECO on the routed database: setup at the slow corner, then hold at the fast one, then the slew and
+# capacitance limits at the slow corner again, each on the parasitics extracted from the stage before
 $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb $(TOP_FLOW_DIR)/trc_top_parasitics.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_parasitics.tcl,parasitics_$*,TOP_PARASITICS_STAGE=$* TOP_PARASITICS_REPORT=1)
 	@grep -A1 "^parasitics:\|^worst slack" $(TOP_BUILD)/logs/parasitics_$*.log | grep -v "^--" || true
@@ -152,7 +152,10 @@ $(TOP_BUILD)/eco_setup.odb: $(TOP_BUILD)/detail_route.spef $(TOP_FLOW_DIR)/trc_t
 $(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_setup.spef $(TOP_FLOW_DIR)/trc_top_eco.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_eco.tcl,eco_hold,TOP_ECO_STEP=hold)
 
-$(TOP_BUILD)/fill.odb: $(TOP_BUILD)/eco_hold.odb $(TOP_FLOW_DIR)/trc_top_fill.tcl
+$(TOP_BUILD)/eco_limits.odb: $(TOP_BUILD)/eco_hold.spef $(TOP_FLOW_DIR)/trc_top_eco.tcl $(TOP_FLOW_DIR)/trc_top_power.tcl
+	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_eco.tcl,eco_limits,TOP_ECO_STEP=limits)
+
+$(TOP_BUILD)/fill.odb: $(TOP_BUILD)/eco_limits.odb $(TOP_FLOW_DIR)/trc_top_fill.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_fill.tcl,fill)
 
 # The partitions' clock band behind their clk_core pins, from a flat session of the filled top with the

@@ -2,9 +2,9 @@
 
 # Setup is repaired at the slow corner and hold at the fast corner, each in a session of its own
 set step $::env(TOP_ECO_STEP)
-set steps {setup {SS detail_route eco_setup} hold {FF eco_setup eco_hold}}
+set steps {setup {SS detail_route eco_setup} hold {FF eco_setup eco_hold} limits {SS eco_hold eco_limits}}
 if {![dict exists $steps $step]} {
-  error "set TOP_ECO_STEP to setup or hold"
+  error "set TOP_ECO_STEP to setup, hold or limits"
 }
 lassign [dict get $steps $step] lib_corner input output
 source [file join [file dirname [info script]] trc_top_setup.tcl]
@@ -135,13 +135,18 @@ if {$step eq "setup"} {
 # state) after the leaf trim in run 15b
 estimate_parasitics -placement
 read_spef $eco_spef
+source [file join [file dirname [info script]] trc_top_power.tcl]
 if {$step eq "setup"} {
   repair_design -slew_margin 10 -cap_margin 10
   # No buffer removal: removing a buffer merges two routed nets, and the incremental global route then stopped
   # the stage with GRT-0703 (no segment at a pin) in the release run of d0238d6.
   repair_timing -setup -setup_margin 20 -skip_buffer_removal
-} else {
+  upsize_limit_drivers
+} elseif {$step eq "hold"} {
   repair_timing -hold -hold_margin 5
+} else {
+  # The slew and capacitance limits bind at SS, after the hold repair at FF has added its buffers
+  puts "eco: [upsize_limit_drivers] drivers upsized for slew and capacitance limits"
 }
 detailed_placement
 check_placement

@@ -1,7 +1,7 @@
 # trc_top fill
 
 source [file join [file dirname [info script]] trc_top_setup.tcl]
-read_db $top_build/eco_hold.odb
+read_db $top_build/eco_limits.odb
 
 # Fill every empty site of every row with plain filler cells, since a decap cell's M1 can break
 # spacing to a routed wire, and connect the fillers' rails

@@ -181,3 +181,37 @@ proc repair_limits_vt {{rounds 3}} {
   }
   return $swaps
 }
+
+# Upsize the buffers and inverters that drive a pin over its slew or capacitance limit on the extraction,
+# where the resizer's own estimate of the wire read it within the limit (place8088/A, 389 ps against
+# 320 ps at SS in run 15b, which no Vt of its BUFx3 driver met). The new footprint is legalized and its
+# nets routed again by the ECO.
+proc upsize_limit_drivers {} {
+  set sizes {BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24} INV {1 2 3 4 5 6 8 11 13}}
+  set upsized 0
+  sta::find_timing
+  foreach name [lsort -unique [limit_drivers]] {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)x(\d+f?)_(ASAP7_75t_\w+)$} $master_name -> kind size suffix]} {
+      error "eco: $name ($master_name) drives a pin over its limit and is no buffer or inverter"
+    }
+    set ladder [dict get $sizes $kind]
+    set position [lsearch -exact $ladder $size]
+    set bigger ""
+    foreach next [lrange $ladder [expr {$position + 2}] end] {
+      set bigger [[ord::get_db] findMaster ${kind}x${next}_$suffix]
+      if {$bigger ne "NULL"} {
+        break
+      }
+      set bigger ""
+    }
+    if {$bigger eq ""} {
+      error "eco: $name ($master_name) drives a pin over its limit and has no larger size"
+    }
+    $inst swapMaster $bigger
+    puts "eco: $name upsized from $master_name to [$bigger getName] for a slew or capacitance limit"
+    incr upsized
+  }
+  return $upsized
+}

@@ -231,10 +231,14 @@ sign-off. Sign-off failed one group: ``electrical``, a pin over the slew
 limit (``place8088/A``, 388.7 ps against 320 ps at SS), which every
 extraction since the detailed route had reported and which the setup ECO's
 ``repair_design`` had not mended. The session was stopped with DRC and the
-antenna check still running. The trim stage now speeds such a driver by a Vt
-swap after the power recovery, and keeps a cell whose output already switches
-slower than 200 ps out of the recovery; the final database is being built
-again from the trim.
+antenna check still running. A Vt swap of the driver (``place8089``, BUFx3)
+up to SLVT did not meet the limit, so a new ECO step at SS after the hold
+repair (``eco_limits``) upsizes the buffers and inverters that drive a pin
+over its slew or capacitance limit on the extraction, and the setup ECO does
+the same after its repair. The trim stage keeps a cell whose output already
+switches slower than 200 ps out of the power recovery, and stops if a pin is
+over its limit after it. The final database is being built again from the
+hold ECO's result.
 
 .. list-table::
    :header-rows: 1
