@@ -126,8 +126,10 @@ Open:
   port's busy nets drew 0.38 mW more after synthesis's fanout buffers were
   removed, and the clock tree has 492 balance buffers (run 14: 323).
 - The setup ECO's `repair_design` left one pin over the slew limit
-  (`place8088/A`, 389 ps against 320 ps at SS) in run 15b; the trim stage
-  now speeds such drivers by Vt.
+  (`place8088/A`, 389 ps against 320 ps at SS) in run 15b, which failed
+  sign-off's electrical group on the first final database. The ECO now
+  upsizes such drivers after the setup repair and in a step at SS after the
+  hold repair (`eco_limits`); the final database is being built again with it.
 - Current density at the bank stacks is not judged, because neither the PDK
   nor the specification gives a limit.
 - The `trc_top` Liberty views time the register and stream ports against one
