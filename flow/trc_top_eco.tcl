@@ -141,12 +141,12 @@ if {$step eq "setup"} {
   # No buffer removal: removing a buffer merges two routed nets, and the incremental global route then stopped
   # the stage with GRT-0703 (no segment at a pin) in the release run of d0238d6.
   repair_timing -setup -setup_margin 20 -skip_buffer_removal
-  upsize_limit_drivers
+  mend_limit_pins
 } elseif {$step eq "hold"} {
   repair_timing -hold -hold_margin 5
 } else {
   # The slew and capacitance limits bind at SS, after the hold repair at FF has added its buffers
-  puts "eco: [upsize_limit_drivers] drivers upsized for slew and capacitance limits"
+  puts "eco: [mend_limit_pins] pins mended for slew and capacitance limits"
 }
 detailed_placement
 check_placement

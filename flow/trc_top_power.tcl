@@ -65,6 +65,20 @@ proc limit_drivers {} {
   return $drivers
 }
 
+# the pins over their slew or capacitance limit
+proc limit_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
 # whether a clock reaches an instance's output as a clock, which makes it part of a clock tree
 proc in_clock_network {cell} {
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
@@ -182,36 +196,51 @@ proc repair_limits_vt {{rounds 3}} {
   return $swaps
 }
 
-# Upsize the buffers and inverters that drive a pin over its slew or capacitance limit on the extraction,
-# where the resizer's own estimate of the wire read it within the limit (place8088/A, 389 ps against
-# 320 ps at SS in run 15b, which no Vt of its BUFx3 driver met). The new footprint is legalized and its
-# nets routed again by the ECO.
-proc upsize_limit_drivers {} {
+# Mend the pins over their slew or capacitance limit on the extraction, where the resizer's own estimate of
+# the wire read them within the limit. An input pin far from its driver gets a buffer halfway along, and a
+# driver over its capacitance limit is upsized. In run 15b place8088/A, 94 um from its BUFx3 driver, read
+# 389 ps against 320 ps at SS, and the driver upsized to BUFx4f still left 355 ps.
+proc mend_limit_pins {} {
   set sizes {BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24} INV {1 2 3 4 5 6 8 11 13}}
-  set upsized 0
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mended 0
   sta::find_timing
-  foreach name [lsort -unique [limit_drivers]] {
-    set inst [sta::sta_to_db_inst [get_cells $name]]
-    set master_name [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV)x(\d+f?)_(ASAP7_75t_\w+)$} $master_name -> kind size suffix]} {
-      error "eco: $name ($master_name) drives a pin over its limit and is no buffer or inverter"
-    }
-    set ladder [dict get $sizes $kind]
-    set position [lsearch -exact $ladder $size]
-    set bigger ""
-    foreach next [lrange $ladder [expr {$position + 2}] end] {
-      set bigger [[ord::get_db] findMaster ${kind}x${next}_$suffix]
-      if {$bigger ne "NULL"} {
-        break
+  foreach name [lsort -unique [limit_pins]] {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] eq "input"} {
+      set net [get_nets -of_objects $pin]
+      set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+      set load_inst [sta::sta_to_db_inst [$pin instance]]
+      set driver_inst [sta::sta_to_db_inst [$driver instance]]
+      lassign [$load_inst getLocation] x1 y1
+      lassign [$driver_inst getLocation] x0 y0
+      set location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -load_pins $pin -location $location \
+        -buffer_name limit_buffer$mended -net_name limit_net$mended
+      puts "eco: buffer halfway to $name for its slew limit"
+    } else {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master_name [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV)x(\d+f?)_(ASAP7_75t_\w+)$} $master_name -> kind size suffix]} {
+        error "eco: $name ($master_name) is over its limit and is no buffer or inverter"
       }
+      set ladder [dict get $sizes $kind]
       set bigger ""
+      foreach next [lrange $ladder [expr {[lsearch -exact $ladder $size] + 2}] end] {
+        set bigger [[ord::get_db] findMaster ${kind}x${next}_$suffix]
+        if {$bigger ne "NULL"} {
+          break
+        }
+        set bigger ""
+      }
+      if {$bigger eq ""} {
+        error "eco: $name ($master_name) is over its limit and has no larger size"
+      }
+      $inst swapMaster $bigger
+      puts "eco: $name upsized from $master_name to [$bigger getName] for its limit"
     }
-    if {$bigger eq ""} {
-      error "eco: $name ($master_name) drives a pin over its limit and has no larger size"
-    }
-    $inst swapMaster $bigger
-    puts "eco: $name upsized from $master_name to [$bigger getName] for a slew or capacitance limit"
-    incr upsized
+    incr mended
   }
-  return $upsized
+  return $mended
 }

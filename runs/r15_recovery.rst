@@ -231,14 +231,25 @@ sign-off. Sign-off failed one group: ``electrical``, a pin over the slew
 limit (``place8088/A``, 388.7 ps against 320 ps at SS), which every
 extraction since the detailed route had reported and which the setup ECO's
 ``repair_design`` had not mended. The session was stopped with DRC and the
-antenna check still running. A Vt swap of the driver (``place8089``, BUFx3)
-up to SLVT did not meet the limit, so a new ECO step at SS after the hold
-repair (``eco_limits``) upsizes the buffers and inverters that drive a pin
-over its slew or capacitance limit on the extraction, and the setup ECO does
-the same after its repair. The trim stage keeps a cell whose output already
-switches slower than 200 ps out of the power recovery, and stops if a pin is
-over its limit after it. The final database is being built again from the
-hold ECO's result.
+antenna check still running. The pin lies 94 um from its driver
+(``place8089``, BUFx3, at x 144 um; the pin at x 238 um, two other loads
+beside the driver), a wire that the resizer's own estimate had read within
+the limit. Three fixes followed, each run from the stage it changes:
+
+- The trim stage sped the driver by Vt swaps, RVT to LVT to SLVT, after the
+  power recovery: the pin stayed over the limit, and the stage now stops
+  when a pin is over its limit after the recovery, as it did here.
+- A new ECO step at SS after the hold repair (``eco_limits``) upsized the
+  driver two sizes, to BUFx4f: the extraction then read 354.8 ps, still over
+  the limit, since the wire's resistance sets most of the transition.
+- ``eco_limits`` now puts a buffer halfway along the wire to an input pin
+  over its slew limit and upsizes only a driver over its capacitance limit
+  (``mend_limit_pins`` in ``flow/trc_top_power.tcl``); the setup ECO does
+  the same after its repair. The final database is being built again from
+  the hold ECO's result with it.
+
+The trim stage also keeps a cell whose output already switches slower than
+200 ps out of the power recovery.
 
 .. list-table::
    :header-rows: 1
