@@ -205,5 +205,5 @@ changed a decision has a record in this folder.
      - 0
      - 0
      - 20,274 at synthesis, 24,593 placed
-     - 3,736.8 um2 of cells
+     - 3,736.9 um2 of cells
      - :doc:`r15_recovery`

@@ -251,6 +251,16 @@ the limit. Three fixes followed, each run from the stage it changes:
 The trim stage also keeps a cell whose output already switches slower than
 200 ps out of the power recovery.
 
+With the buffer (``limit_buffer0``), the rerouted ``eco_limits`` step ended
+at 0 markers, the trim found no pin over a limit, and the second final
+database of 15b gave the same flat figures as the first: skew 91.1 / 81.8 /
+81.1 ps at SS and 65.6 / 47.7 / 50.3 ps at FF, insertion 453.2 / 450.4 /
+450.6 ps, cross-ratio 85.1 ps at SS and 56.5 ps at FF, flat setup +18.8 ps
+at SS and hold +5.7 ps at FF in both modes. The scan flush passed 15 of 15
+chains (chain 0: 4,001 flops, inverting; chain 1: 506, not inverting;
+chain 2: 351, inverting), and the top has 1,043 hold buffers, 18 at scan
+inputs, in 3,736.9 um2 of cells (0.0% SLVT).
+
 .. list-table::
    :header-rows: 1
 

@@ -33,20 +33,20 @@ area, the top's scan chains stitched again in the order of the clock tree
 after it is built, RVT flops, Vt power recovery on the routed top, and the
 fixes to the routing ECO and the clock trim listed below. Run 15b is a
 development run of the top on the committed partition views (the partition
-is not rebuilt for 1.1); its figures come from commit `cf5a098` with the
-trim-stage changes of the commit that records it
+is not rebuilt for 1.1); its figures come from the flow of the commit that
+records them (the first final from `cf5a098`)
 ([runs/r15_recovery.rst](runs/r15_recovery.rst)). No release run of 1.1
 (`make signoff` from a fresh clone) has been made.
 
 | target (requirements) | limit | release 1.0 (run 14) | release 1.1 work (run 15b) |
 |---|---|---|---|
-| clk_core period at SS, 0.63 V, 100 C, 5% OCV | 941 ps | partition: setup +136.8 ps at SS, hold +12.5 ps at FF; top: setup +8.9 ps at SS, hold +4.2 ps at FF; flat: setup +5.5 ps at SS, hold +4.2 ps at FF | partition as 1.0; top and flat: see run record (sign-off of the final database pending at this commit) |
+| clk_core period at SS, 0.63 V, 100 C, 5% OCV | 941 ps | partition: setup +136.8 ps at SS, hold +12.5 ps at FF; top: setup +8.9 ps at SS, hold +4.2 ps at FF; flat: setup +5.5 ps at SS, hold +4.2 ps at FF | partition as 1.0; flat: setup +18.8 ps at SS, hold +5.7 ps at FF; the top's own sign-off had not ended at this commit |
 | setup / hold uncertainty | 28 / 8 ps | in every SDC, checked by signoff sdc | same SDCs |
 | capture throughput | 544 Gb/s | 544.1 Gb/s (bench workload) | same RTL |
 | readback | 1 word per clk_q cycle | 1.000 | same RTL |
 | partition cells (estimate 22,000, limit 44,000) | | 22,485 at synthesis | as 1.0 |
 | top cells (estimate 14,000, limit 28,000) | | 24,021 at synthesis, 34,429 placed | 20,274 at synthesis, 24,593 placed |
-| top cell area | | 4,417.1 um2 | 3,736.8 um2 |
+| top cell area | | 4,417.1 um2 | 3,736.9 um2 |
 | top hold buffers (`scripts/top_hold_buffers.tcl`) | | 8,509, of which 6,362 at scan inputs | 1,043, of which 18 at scan inputs |
 | partition outline (goal) | 6,500 um2 | 6,391.5 um2 | as 1.0 |
 | top outline (goal) | 79,000 um2 | 77,957 um2 (375.5 x 207.6 um) | same floorplan |
@@ -54,13 +54,13 @@ trim-stage changes of the commit that records it
 | routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | same |
 | SLVT share | 35% at most | partition 8.2% of cell area, top 0.0% | top 0.0% |
 | static IR drop, partition share | 0.5% | 0.264% | as 1.0 |
-| static IR drop, top share, bumps as sources | 2.5% | 1.32% | see run record |
-| insertion delay from the block pin, SS | 595 ps clk_core, 714 ps clk_h and clk_q | 470.7 / 461.8 / 465.3 ps (flat, derated) | see run record |
-| clock skew within each clock, across partitions and top | 100 ps | 96.2 / 86.0 / 79.6 ps at SS, 69.7 / 61.8 / 55.6 ps at FF (flat, derated) | see run record |
-| cross-ratio arrival difference | 100 ps | 92.2 ps at SS, 59.3 ps at FF (flat) | see run record |
-| top's own power in the workload (TT) | | 6.753 mW (power_mw 127.22 less macro 120.46) | see run record |
+| static IR drop, top share, bumps as sources | 2.5% | 1.32% | passed in the first final's sign-off session |
+| insertion delay from the block pin, SS | 595 ps clk_core, 714 ps clk_h and clk_q | 470.7 / 461.8 / 465.3 ps (flat, derated) | 453.2 / 450.4 / 450.6 ps |
+| clock skew within each clock, across partitions and top | 100 ps | 96.2 / 86.0 / 79.6 ps at SS, 69.7 / 61.8 / 55.6 ps at FF (flat, derated) | 91.1 / 81.8 / 81.1 ps at SS, 65.6 / 47.7 / 50.3 ps at FF |
+| cross-ratio arrival difference | 100 ps | 92.2 ps at SS, 59.3 ps at FF (flat) | 85.1 ps at SS, 56.5 ps at FF |
+| top's own power in the workload (TT) | | 6.753 mW (power_mw 127.22 less macro 120.46) | 6.629 mW (first final, sign-off's power table summed) |
 | four-state run, dividers in phase | pass | pass (4 runs) | same RTL |
-| scan flush through every chain | pass | partition 3 of 3, top 15 of 15 | see run record |
+| scan flush through every chain | pass | partition 3 of 3, top 15 of 15 | top 15 of 15 |
 
 To rebuild release 1.0, check out commit `0a539bb` with an empty `build/`
 and run `make -k signoff NUM_CORES=12`; at that commit the top's thread count
@@ -116,7 +116,7 @@ Open:
 - Synthesis target of 18,000 cells missed after three attempts: 20,274 at
   synthesis and 18,605 entering placement, because the kit's scan flops have
   only QN and 3,497 inverters remain.
-- Top cell area 3,736.8 um2 in run 15b against the target of 3,550 um2: 367
+- Top cell area 3,736.9 um2 in run 15b against the target of 3,550 um2: 367
   BUFx16f of the clock tree's gated subtrees (118 um2) and 492 balance
   buffers are the largest items left; a trial with BUFx4 tree buffers gave
   576 balance buffers and 500 ps of insertion, so it was not taken.
@@ -129,7 +129,9 @@ Open:
   (`place8088/A`, 389 ps against 320 ps at SS) in run 15b, which failed
   sign-off's electrical group on the first final database. The ECO now
   upsizes such drivers after the setup repair and in a step at SS after the
-  hold repair (`eco_limits`); the final database is being built again with it.
+  hold repair (`eco_limits`), which put a buffer halfway along that wire in
+  run 15b's second final database. Its flat reports, scan flush and hold
+  buffer count pass; its full sign-off had not ended at this commit.
 - Current density at the bank stacks is not judged, because neither the PDK
   nor the specification gives a limit.
 - The `trc_top` Liberty views time the register and stream ports against one
