@@ -198,10 +198,10 @@ changed a decision has a record in this folder.
      - :doc:`r15_recovery`
    * - 15b
      - trc_top
-     - final (development run on the committed partition views): RVT flops, power recovery, routing ECO fixes
-     - +18.8 (flat, first final)
+     - top sign-off of the second final (development run on the committed partition views): every check but record
+     - +18.8 (top and flat)
      - 0
-     - +5.7 (flat, FF, first final)
+     - +5.7 (FF, top and flat)
      - 0
      - 0
      - 20,274 at synthesis, 24,593 placed

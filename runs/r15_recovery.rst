@@ -308,3 +308,17 @@ with more and larger buffers. The clock tree carries 492 balance buffers
 (run 14: 323). A clock tree with BUFx4 as the tree buffer, tried on 15b's
 placed database, gave 576 balance buffers and a register insertion of
 500 ps, so it was not taken.
+
+The top's full ``signoff run`` of the second final database passed every
+check but ``record`` (29 passed, ``runs/r15b_signoff.txt``): setup +18.8 ps
+at SS, hold +5.7 ps at FF, IR drop 1.32%, DRC and LVS clean, electrical 13 of
+13. ``record`` compares the figures with release 1.0's record, and cell area
+(3,736.9 against 4,417.1 um2), cells at synthesis (20,274 against 24,021)
+and wire length (445,937 against 435,560 um) moved beyond its tolerance.
+The top's own power was 6.628 mW (power_mw 127.089 less 120.461 of macros;
+clock 2.455, sequential 2.466, combinational 1.706 mW), against 6.753 mW in
+run 14: 1.9% less, short of the 10% target.
+
+What was not run: the partition's sign-off (not rebuilt), the release run
+from a fresh clone, ``--record`` and ``--release``, ``make handoff`` and the
+bank current report on run 15b.

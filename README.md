@@ -40,7 +40,7 @@ records them (the first final from `cf5a098`)
 
 | target (requirements) | limit | release 1.0 (run 14) | release 1.1 work (run 15b) |
 |---|---|---|---|
-| clk_core period at SS, 0.63 V, 100 C, 5% OCV | 941 ps | partition: setup +136.8 ps at SS, hold +12.5 ps at FF; top: setup +8.9 ps at SS, hold +4.2 ps at FF; flat: setup +5.5 ps at SS, hold +4.2 ps at FF | partition as 1.0; flat: setup +18.8 ps at SS, hold +5.7 ps at FF; the top's own sign-off had not ended at this commit |
+| clk_core period at SS, 0.63 V, 100 C, 5% OCV | 941 ps | partition: setup +136.8 ps at SS, hold +12.5 ps at FF; top: setup +8.9 ps at SS, hold +4.2 ps at FF; flat: setup +5.5 ps at SS, hold +4.2 ps at FF | partition as 1.0; top: setup +18.8 ps at SS, hold +5.7 ps at FF; flat: setup +18.8 ps at SS, hold +5.7 ps at FF |
 | setup / hold uncertainty | 28 / 8 ps | in every SDC, checked by signoff sdc | same SDCs |
 | capture throughput | 544 Gb/s | 544.1 Gb/s (bench workload) | same RTL |
 | readback | 1 word per clk_q cycle | 1.000 | same RTL |
@@ -54,11 +54,11 @@ records them (the first final from `cf5a098`)
 | routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | same |
 | SLVT share | 35% at most | partition 8.2% of cell area, top 0.0% | top 0.0% |
 | static IR drop, partition share | 0.5% | 0.264% | as 1.0 |
-| static IR drop, top share, bumps as sources | 2.5% | 1.32% | passed in the first final's sign-off session |
+| static IR drop, top share, bumps as sources | 2.5% | 1.32% | 1.32% |
 | insertion delay from the block pin, SS | 595 ps clk_core, 714 ps clk_h and clk_q | 470.7 / 461.8 / 465.3 ps (flat, derated) | 453.2 / 450.4 / 450.6 ps |
 | clock skew within each clock, across partitions and top | 100 ps | 96.2 / 86.0 / 79.6 ps at SS, 69.7 / 61.8 / 55.6 ps at FF (flat, derated) | 91.1 / 81.8 / 81.1 ps at SS, 65.6 / 47.7 / 50.3 ps at FF |
 | cross-ratio arrival difference | 100 ps | 92.2 ps at SS, 59.3 ps at FF (flat) | 85.1 ps at SS, 56.5 ps at FF |
-| top's own power in the workload (TT) | | 6.753 mW (power_mw 127.22 less macro 120.46) | 6.629 mW (first final, sign-off's power table summed) |
+| top's own power in the workload (TT) | | 6.753 mW (power_mw 127.22 less macro 120.46; clock 2.557, sequential 2.561, combinational 1.635) | 6.628 mW (power_mw 127.09 less macro 120.46; clock 2.455, sequential 2.466, combinational 1.706) |
 | four-state run, dividers in phase | pass | pass (4 runs) | same RTL |
 | scan flush through every chain | pass | partition 3 of 3, top 15 of 15 | top 15 of 15 |
 
@@ -111,8 +111,9 @@ Closed:
 
 Open:
 
-- Release 1.1 is not signed off: the full sign-off of run 15b's final top,
-  the hand-off and the release run from a fresh clone remain.
+- Release 1.1 is not signed off: the release run from a fresh clone
+  (`make signoff`), `signoff run --record` and `--release` at both levels and
+  `make handoff` remain. Run 15b is a development run.
 - Synthesis target of 18,000 cells missed after three attempts: 20,274 at
   synthesis and 18,605 entering placement, because the kit's scan flops have
   only QN and 3,497 inverters remain.
@@ -120,8 +121,8 @@ Open:
   BUFx16f of the clock tree's gated subtrees (118 um2) and 492 balance
   buffers are the largest items left; a trial with BUFx4 tree buffers gave
   576 balance buffers and 500 ps of insertion, so it was not taken.
-- Top power: the own cells drew 6.63 mW in run 15b's first sign-off session
-  (run 14: 6.75 mW), against the target of 6.08 mW. Hold buffers, flops and
+- Top power: the own cells drew 6.63 mW in run 15b (run 14: 6.75 mW),
+  against the target of 6.08 mW. Hold buffers, flops and
   logic drew less, but the placement repair's buffers on the evaluation
   port's busy nets drew 0.38 mW more after synthesis's fanout buffers were
   removed, and the clock tree has 492 balance buffers (run 14: 323).
@@ -130,8 +131,12 @@ Open:
   sign-off's electrical group on the first final database. The ECO now
   upsizes such drivers after the setup repair and in a step at SS after the
   hold repair (`eco_limits`), which put a buffer halfway along that wire in
-  run 15b's second final database. Its flat reports, scan flush and hold
-  buffer count pass; its full sign-off had not ended at this commit.
+  run 15b's second final database. The top's full `signoff run` of that
+  database passed every check but `record` (29 passed), which compares the
+  figures with release 1.0's record: cell area, cells at synthesis and wire
+  length moved beyond its tolerance, as release 1.1 intends
+  ([runs/r15b_signoff.txt](runs/r15b_signoff.txt)). Its flat reports, scan
+  flush and hold buffer count pass.
 - Current density at the bank stacks is not judged, because neither the PDK
   nor the specification gives a limit.
 - The `trc_top` Liberty views time the register and stream ports against one
