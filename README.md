@@ -33,8 +33,9 @@ area, the top's scan chains stitched again in the order of the clock tree
 after it is built, RVT flops, Vt power recovery on the routed top, and the
 fixes to the routing ECO and the clock trim listed below. Run 15b is a
 development run of the top on the committed partition views (the partition
-is not rebuilt for 1.1); its figures come from the flow of the commit that
-records them (the first final from `cf5a098`)
+is not rebuilt for 1.1). Its figures below come from its second final
+database, built with the flow of commit `cf5a098` through the hold ECO and
+of commit `a04418c` from the `eco_limits` step on
 ([runs/r15_recovery.rst](runs/r15_recovery.rst)). No release run of 1.1
 (`make signoff` from a fresh clone) has been made.
 
@@ -122,16 +123,16 @@ Open:
   buffers are the largest items left; a trial with BUFx4 tree buffers gave
   576 balance buffers and 500 ps of insertion, so it was not taken.
 - Top power: the own cells drew 6.63 mW in run 15b (run 14: 6.75 mW),
-  against the target of 6.08 mW. Hold buffers, flops and
-  logic drew less, but the placement repair's buffers on the evaluation
+  against the target of 6.08 mW. Hold buffers, flops and logic drew less, but the placement repair's buffers on the evaluation
   port's busy nets drew 0.38 mW more after synthesis's fanout buffers were
   removed, and the clock tree has 492 balance buffers (run 14: 323).
 - The setup ECO's `repair_design` left one pin over the slew limit
   (`place8088/A`, 389 ps against 320 ps at SS) in run 15b, which failed
-  sign-off's electrical group on the first final database. The ECO now
-  upsizes such drivers after the setup repair and in a step at SS after the
-  hold repair (`eco_limits`), which put a buffer halfway along that wire in
-  run 15b's second final database. The top's full `signoff run` of that
+  sign-off's electrical group on the first final database. The ECO now mends
+  such pins (a buffer halfway along the wire, or a larger driver) in a step at
+  SS after the hold repair (`eco_limits`), which put a buffer halfway along
+  that wire in run 15b's second final database, and after the setup repair,
+  which has not run yet. The top's full `signoff run` of that
   database passed every check but `record` (29 passed), which compares the
   figures with release 1.0's record: cell area, cells at synthesis and wire
   length moved beyond its tolerance, as release 1.1 intends
