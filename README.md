@@ -104,8 +104,8 @@ Closed:
   the filled top with the partition's netlist and extraction
   (`scripts/top_partition_band.tcl`), not from figures of run 13.
 - CI (`.ci/run`, which calls `make ci`) passed in a fresh clone with an empty
-  HOME at commit `dd4581a`, in 1,849 s on 3 cores beside a 12-thread top run
-  (1,046 s on 5 cores at `0a539bb`).
+  HOME at commit `80c98a8`, in 914 s on 8 cores; later commits touch only
+  documents.
 - Own checks: dead cells after synthesis at both levels, read errors in the
   partition's clock reports, the bank current reported as estimates, and the
   top's hold buffers by kind.
