@@ -207,3 +207,25 @@ changed a decision has a record in this folder.
      - 20,274 at synthesis, 24,593 placed
      - 3,736.9 um2 of cells
      - :doc:`r15_recovery`
+   * - 17a
+     - trc_top
+     - global route from 15b's placed database: gated branch delays after the gate, leaf delays shared up the tree (attempt 2, 8 threads)
+     - +10.2 (global route)
+     - 0
+     - +14.8 (FF, shift, global route)
+     - 0
+     - n/a
+     - 24,028 cells at global route, 812 hold buffers
+     - 3,681.9 um2 of cells, 6.42 mW estimated
+     - :doc:`r17_clock_recovery`
+   * - 17b
+     - trc_top
+     - global route: 17a and the gated subtrees sized to BUFx4 (attempt 3, 8 threads; not taken)
+     - -21.9 (global route)
+     - n/a
+     - +15.1 (FF, shift, global route)
+     - 0
+     - n/a
+     - 24,715 cells at global route, 1,533 hold buffers
+     - 3,654.3 um2 of cells, 6.38 mW estimated
+     - :doc:`r17_clock_recovery`

@@ -1,0 +1,156 @@
+Runs 17a and 17b: the top's clock tree for power and area
+=========================================================
+
+Run 15b left the top's own power at 6.628 mW and its cell area at
+3,736.9 um2, against the targets of 6.08 mW and 3,550 um2 (requirements:
+release 1.1, parts 3 and 4). This record gives the second and third attempt
+at both. Each acts on the clock tree, where run 15b's sign-off power table
+shows the largest part that the function does not fix. Both were built from
+run 15b's placed database through global route, and judged there; neither
+has been routed in detail or signed off. The release run of 1.1 (run 16)
+was started from commit ``f7ff8e5`` before these attempts, and carries
+neither.
+
+Where the clock tree's power and area lie in run 15b
+----------------------------------------------------
+
+Read from run 15b's sign-off power table (``power/instances.tsv``, TT, the
+workload's activity) and its final database:
+
+- The tree has 491 balance buffers, drawing 0.44 mW. 105 of them stand in
+  chains of two or three ahead of 41 of the 42 clock gates (the gates of the
+  bank hold words and the readback slots, and the ``clk_q`` gate), where they
+  switch with ``clk_core`` in every cycle: 0.308 mW. The gated clocks run
+  in 0.4% (bank hold words) and 1.2% (readback slots) of the cycles of the
+  workload, by sign-off's activity annotation.
+- 268 more balance buffers stand on single leaves of the gated subtrees,
+  below the gates; these draw next to nothing.
+- The tree builder built the gated subtrees of 64 registers mostly of
+  BUFx16f: 360 of their 664 buffers, 115.5 um2.
+
+Data-path buffers, for comparison: traced from each buffer back through
+buffers to the cell that drives the chain, the buffers on data nets drew
+1.140 mW in run 15b (3,904 buffers) against 0.739 mW in run 14 (2,972),
+and 0.559 mW of run 15b's lie on the 64 write-data nets that the evaluation
+port's ``bank_write_data`` registers drive to all eight bank SRAMs. Those nets
+switch with the workload's write data, which the function fixes.
+
+How the attempts are judged
+---------------------------
+
+``scripts/top_power_estimate.tcl`` estimates the top's own power and cell
+area of a database by kind of cell: OpenSTA at TT with placement parasitics
+and the workload activity of run 15b's sign-off run (its Liberty list,
+constraints and annotation); the buffers behind a clock gate take the gate
+output's annotated activity, since OpenSTA would give a new one the full clock
+rate. It fails when the sign-off run's files are missing or its annotation
+is short (seen failing on a truncated annotation). On run 15b's final
+database it read 6.695 mW against sign-off's 6.628 mW, and 6.760 mW on run
+15b's ``global_route_shift.odb``. Hold buffers are counted by
+``scripts/top_hold_buffers.tcl``. Timing is the stage logs' (global route
+parasitics), and the clock reports across both levels are the flow's
+``top-estimate-clock-report`` on each run's ``global_route_shift.odb``.
+
+Attempt 2 (run 17a): gated delays after the gate, leaf delays shared up the tree
+--------------------------------------------------------------------------------
+
+Two changes in ``flow/trc_top_clock.tcl``, made from the points above:
+
+- A gated branch is entered at its gate's output (``GCLK``), so that the
+  delay buffers that balance it go after the gate and switch only while it is
+  open. The gate's clock pin then arrives 40 to 60 ps earlier (the chain's
+  two or three buffers), which the enable's setup pays: run 15b's worst enable slack at SS was +24.9 ps
+  (bank 3's fourth hold word), the others above +80 ps. The tree stage's
+  setup repair met them (+13.3 ps worst after it).
+- The leaf balance puts each delay buffer at the pin highest up the tree
+  whose every leaf below is behind the target, not one at each leaf.
+  Climbing stops at a gate's output. Round 1 delayed 361 leaves at 65 pins.
+
+Attempt 3 (run 17b): attempt 2, and the gated subtrees sized down
+-----------------------------------------------------------------
+
+Attempt 2, and after the tree builder each buffer of a gated subtree of 64
+registers or fewer was sized to BUFx4 (360 buffers); the divider's gates,
+which drive ``clk_h`` and ``clk_q`` with 506 and 351 registers, kept theirs.
+
+Results at global route
+-----------------------
+
+All three on run 15b's placed database; 15b at 12 threads, 17a and 17b at 8
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, ``global_route_shift.odb``
+     - 15b
+     - 17a (attempt 2)
+     - 17b (attempt 3)
+   * - balance buffers after the tree stage
+     - 491
+     - 216
+     - 176
+   * - top's own power, estimate (mW)
+     - 6.760
+     - 6.422
+     - 6.383
+   * - of which balance buffers / rest of the clock tree (mW)
+     - 0.454 / 2.187
+     - 0.069 / 2.191
+     - 0.073 / 2.187
+   * - cell area (um2)
+     - 3,734.6
+     - 3,681.9
+     - 3,654.3
+   * - of which clock tree (um2)
+     - 204.7
+     - 176.2
+     - 93.9
+   * - hold buffers (at scan inputs, from input ports)
+     - 1,039 (18, 713)
+     - 812 (15, 265)
+     - 1,533 (20, 740)
+   * - setup after the global route repair (ps)
+     - +10.1
+     - +10.2
+     - -21.9 (the repair stopped at -16.4 on ``scan_out[5]``)
+   * - flat skew at SS, global route estimate (ps)
+     - 121.9 / 134.6 / 113.0
+     - 118.5 / 236.6 / 130.8
+     - 113.2 / 95.3 / 96.6
+
+Attempt 2 takes 0.338 mW (5.0%) and 52.7 um2 off the estimate at global
+route. If the 0.13 mW by which run 15b's sign-off read below its global
+route estimate holds, the top's own power would be about 6.29 mW at
+sign-off: short of the 6.08 mW target. Cell area stays above 3,550 um2.
+
+Its ``clk_h`` skew in the estimate comes from one leaf (5 registers of the
+register port), 75 ps later than the rest, behind the net
+``clknet_2_2_0_clk_h``, which the estimate's own global route gave 61 fF
+against 35 fF in 15b's. The flow's global route guides for that net are as
+long as 15b's (259 against 270 um of guide extent), so the late leaf is the
+estimate's routing, not the flow's; it is to be read again on the detailed
+route.
+
+Attempt 3 takes another 28 um2 and 0.04 mW off, and reads the best skew,
+but it ends global route with 1,533 hold buffers, above the 1,200 of the
+requirements' part 2 target: 740 from input ports and 579 ending at logic
+only, by ``scripts/top_hold_buffers.tcl``. Before the hold repair at global
+route, the endpoints within 18 ps of hold were mostly the SRAMs' write data
+(284) and the partitions' ``res_data`` pins (226; 17a: 239 and none). Its
+global route repair also left setup at -21.9 ps. It is not taken,
+and its sizing step is not in the flow.
+
+Decision
+--------
+
+Attempt 2 is in the flow on ``main`` for the next release of the top; it is
+not in release 1.1, whose release run had started from ``f7ff8e5``. The
+targets of 6.08 mW and 3,550 um2 are missed after three attempts: the best
+figures are 6.628 mW and 3,736.9 um2 signed off (run 15b's flow, release
+1.1), and 6.42 mW and 3,681.9 um2 estimated at global route (attempt 2). What
+is left is the flops' own clock power (2.48 mW, fixed by the function), the
+leaves' clock nets, and the write-data nets to the eight banks.
+
+Not run: detailed route, the ECO stages, the flat reports on an extraction
+and sign-off of runs 17a and 17b.
