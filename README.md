@@ -28,16 +28,25 @@ passed, and `signoff run --record` and then `--release` of each level ended
 in SIGNOFF PASS ([runs/r14_release.rst](runs/r14_release.rst)).
 
 Release 1.1, the recovery of area and power that closure left behind, is
-**in progress** and not signed off. Its flow is committed: synthesis for
-area, the top's scan chains stitched again in the order of the clock tree
-after it is built, RVT flops, Vt power recovery on the routed top, and the
-fixes to the routing ECO and the clock trim listed below. Run 15b is a
-development run of the top on the committed partition views (the partition
-is not rebuilt for 1.1). Its figures below come from its second final
-database, built with the flow of commit `cf5a098` through the hold ECO and
-of commit `a04418c` from the `eco_limits` step on
-([runs/r15_recovery.rst](runs/r15_recovery.rst)). No release run of 1.1
-(`make signoff` from a fresh clone) has been made.
+**not signed off yet**. Its flow is committed: synthesis for area, the top's
+scan chains stitched again in the order of the clock tree after it is built,
+RVT flops, Vt power recovery on the routed top, and the fixes to the routing
+ECO and the clock trim listed below. The partition is not rebuilt for 1.1.
+Its release run (run 16: `make signoff` from a fresh clone with an empty
+`build/`, started at commit `f7ff8e5` and moved before the top's sign-off to
+`9791ada`, which changes only `runs/signoff.csv`) is running; the partition
+has passed in it (SIGNOFF PASS, 28 checks, and `--record` and `--release`
+runs). The figures of the release 1.1 column below are still those of run
+15b, the top's development run on the committed partition views, from its
+second final database, built with the flow of commit `cf5a098` through the
+hold ECO and of commit `a04418c` from the `eco_limits` step on
+([runs/r15_recovery.rst](runs/r15_recovery.rst)).
+
+The top's clock tree on `main` is ahead of release 1.1: gated branches are
+delayed after their gate and leaf delays are shared up the tree (attempt 2
+at power and area, run 17a). It has been judged at global route only
+([runs/r17_clock_recovery.rst](runs/r17_clock_recovery.rst)) and is in no
+release.
 
 | target (requirements) | limit | release 1.0 (run 14) | release 1.1 work (run 15b) |
 |---|---|---|---|
@@ -104,40 +113,51 @@ Closed:
   the filled top with the partition's netlist and extraction
   (`scripts/top_partition_band.tcl`), not from figures of run 13.
 - CI (`.ci/run`, which calls `make ci`) passed in a fresh clone with an empty
-  HOME at commit `80c98a8`, in 914 s on 8 cores; later commits touch only
-  documents.
+  HOME at commit `80c98a8`, in 914 s on 8 cores. A dry run of the later
+  commits is under way.
 - Own checks: dead cells after synthesis at both levels, read errors in the
   partition's clock reports, the bank current reported as estimates, and the
   top's hold buffers by kind.
 
 Open:
 
-- Release 1.1 is not signed off: the release run from a fresh clone
-  (`make signoff`), `signoff run --record` and `--release` at both levels and
-  `make handoff` remain. Run 15b is a development run.
+- Release 1.1 is not signed off until its release run (run 16) ends with
+  SIGNOFF PASS at the top, followed by `signoff run --record` and
+  `--release` of the top and `make handoff`.
 - Synthesis target of 18,000 cells missed after three attempts: 20,274 at
   synthesis and 18,605 entering placement, because the kit's scan flops have
   only QN and 3,497 inverters remain.
-- Top cell area 3,736.9 um2 in run 15b against the target of 3,550 um2: 367
-  BUFx16f of the clock tree's gated subtrees (118 um2) and 492 balance
-  buffers are the largest items left; a trial with BUFx4 tree buffers gave
-  576 balance buffers and 500 ps of insertion, so it was not taken.
-- Top power: the own cells drew 6.63 mW in run 15b (run 14: 6.75 mW),
-  against the target of 6.08 mW. Hold buffers, flops and logic drew less, but the placement repair's buffers on the evaluation
-  port's busy nets drew 0.38 mW more after synthesis's fanout buffers were
-  removed, and the clock tree has 492 balance buffers (run 14: 323).
+- Top cell area target of 3,550 um2 missed after three attempts: 3,736.9 um2
+  signed off in run 15b (release 1.1's flow), 3,681.9 um2 at global route with
+  attempt 2 (run 17a), and 3,654.3 um2 at global route with attempt 3 (run
+  17b: the gated subtrees' BUFx16f sized to BUFx4), which was not taken
+  because its hold repair left 1,533 hold buffers (the target is 1,200) and
+  setup at -21.9 ps. The flops take 1,774.5 um2 and the logic 1,088 um2.
+- Top power target of 6.08 mW missed after three attempts: 6.628 mW signed
+  off in run 15b, and an estimated 6.42 mW (attempt 2) and 6.38 mW (attempt 3)
+  at global route, against 6.76 mW estimated for run 15b there. The flops'
+  own clock power (2.48 mW) is fixed by the function. The data nets' buffers
+  drew 1.14 mW in run 15b against 0.74 mW in run 14; 0.56 mW of it is on the
+  64 write-data nets that the evaluation port drives to all eight banks.
+- Attempt 2 (on `main`, run 17a) has not been routed in detail or signed off;
+  one `clk_h` leaf read 75 ps late in its global route estimate across both
+  levels, which the estimate's own global route gave a longer wire than the
+  flow's guides hold.
 - The setup ECO's `repair_design` left one pin over the slew limit
   (`place8088/A`, 389 ps against 320 ps at SS) in run 15b, which failed
   sign-off's electrical group on the first final database. The ECO now mends
   such pins (a buffer halfway along the wire, or a larger driver) in a step at
   SS after the hold repair (`eco_limits`), which put a buffer halfway along
   that wire in run 15b's second final database, and after the setup repair,
-  which has not run yet. The top's full `signoff run` of that
-  database passed every check but `record` (29 passed), which compares the
-  figures with release 1.0's record: cell area, cells at synthesis and wire
-  length moved beyond its tolerance, as release 1.1 intends
-  ([runs/r15b_signoff.txt](runs/r15b_signoff.txt)). Its flat reports, scan
-  flush and hold buffer count pass.
+  which runs for the first time in the release run. The top's full `signoff
+  run` of that database passed every check but `record` (29 passed), which
+  compared the figures with release 1.0's record: cell area, cells at
+  synthesis and wire length moved beyond its tolerance, as release 1.1
+  intends ([runs/r15b_signoff.txt](runs/r15b_signoff.txt)). Its flat
+  reports, scan flush and hold buffer count pass. Run 15b's figures are now
+  the top's record (`signoff run --record` of those checks, commit
+  `9791ada`), so the release run's `record` check compares the clean rebuild
+  with them.
 - Current density at the bank stacks is not judged, because neither the PDK
   nor the specification gives a limit.
 - The `trc_top` Liberty views time the register and stream ports against one
