@@ -35,9 +35,9 @@ ECO and the clock trim listed below. The partition is not rebuilt for 1.1.
 Its release run (run 16: `make signoff` from a fresh clone with an empty
 `build/`, started at commit `f7ff8e5` and moved before the top's sign-off to
 `9791ada`, which changes only `runs/signoff.csv`) is running; the partition
-has passed in it (SIGNOFF PASS, 28 checks, every check equal to release
-1.0's record), and its `--record` run (the record unchanged) and `--release`
-run both ended in SIGNOFF PASS. The figures of the release 1.1 column below are still those of run
+has passed in it (SIGNOFF PASS, 28 checks), and its `--record` run, which
+wrote the same figures as release 1.0's record, and its `--release` run both
+ended in SIGNOFF PASS. The figures of the release 1.1 column below are still those of run
 15b, the top's development run on the committed partition views, from its
 second final database, built with the flow of commit `cf5a098` through the
 hold ECO and of commit `a04418c` from the `eco_limits` step on
