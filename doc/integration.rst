@@ -16,10 +16,13 @@ interface description, and the data path and clocking in the specification.
 Every figure below names its source: a constraint file, a run record in
 ``runs/`` or a section of the specification. Figures measured on a layout
 come from the signed-off top of run 11 and the signed-off partition of run
-10 (``runs/index.rst``) unless they name run 14, the release run, whose
-partition is run 10's rebuilt equal and whose top has run 11's floorplan,
-pins and grid. In run 14 both levels pass their sign-off runs and every one
-of the project's own checks across them (``runs/r14_release.rst``).
+10 (``runs/index.rst``) unless they name run 14, the release run of release
+1.0, or run 16, the release run of release 1.1. Both rebuild run 10's
+partition equal and keep run 11's floorplan, pins and grid at the top; run
+16's top is mapped for area, with RVT flops and its scan chains in the order
+of the clock tree. In runs 14 and 16 both levels pass their sign-off runs and
+every one of the project's own checks across them (``runs/r14_release.rst``,
+``runs/r16_release.rst``).
 
 Hand-off views
 --------------
@@ -117,7 +120,7 @@ To meet them, clock the chip registers that face a copy at the time of the
 copy's clock pin plus its insertion below, and balance the 16 copies to the
 chip's own registers in the same way. The insertion is the mean register
 arrival from the pin, midway between early and late with 5% OCV, from
-sign-off's ``clock_arrival`` figures of run 14 (``build/top/signoff/report.json``),
+sign-off's ``clock_arrival`` figures of run 16 (``build/top/signoff/report.json``),
 which the header of each hand-off SDC repeats. The requirements limit it to
 595 ps for ``clk_core`` and 714 ps for ``clk_h`` and ``clk_q`` (section
 Targets).
@@ -131,30 +134,31 @@ Targets).
      - TT (ps)
      - FF (ps)
    * - ``clk_core``
-     - 421.7
-     - 309.1
-     - 244.7
+     - 407.7
+     - 300.2
+     - 238.6
    * - ``clk_h``
-     - 416.0
-     - 304.0
-     - 240.3
+     - 411.8
+     - 303.7
+     - 242.1
    * - ``clk_q``
-     - 426.0
-     - 311.0
-     - 245.7
+     - 407.1
+     - 299.1
+     - 238.1
    * - ``scan_clk`` (``shift``)
-     - 419.9
-     - 307.6
-     - 243.3
+     - 406.0
+     - 297.5
+     - 235.4
 
 Over the registers of the top and the four partitions, the latest
-``clk_core`` register at SS is reached 470.7 ps after the pin (late, derated),
-and the derated skew within ``clk_core`` is 96.2 ps against the 100 ps limit.
-For ``clk_h`` and ``clk_q`` the figures are 461.8 and 465.3 ps of insertion
-and 86.0 and 79.6 ps of skew (run 14, ``make flat-clock-report``,
-``runs/r14_release.rst``). The partitions' trunk and a few of the top's
-clock branches are SLVT buffers, set by the clock trim after the fill
-(specification, section Clock tree).
+``clk_core`` register at SS is reached 451.7 ps after the pin (late, derated),
+and the derated skew within ``clk_core`` is 90.5 ps against the 100 ps limit.
+For ``clk_h`` and ``clk_q`` the figures are 449.6 and 449.7 ps of insertion
+and 82.2 and 81.9 ps of skew (run 16, ``make flat-clock-report``,
+``runs/r16_release.rst``; run 14: 96.2, 86.0 and 79.6 ps). The clock trim
+after the fill sets the Vt of the partitions' trunk and of a few of the top's
+clock branches; in run 16 one buffer of the trunk is SLVT (specification,
+section Clock tree).
 
 Your register master and debug link must run ``clk_h`` and ``clk_q`` divided
 from the same ``clk_core`` and released by the same ``rst_n`` edge as every
@@ -274,7 +278,11 @@ whose setup ECO keeps 20 ps, flat timing passes with +12.0 ps at SS. In run
 14 the clock trim brought the partitions' registers to the top's, which moved
 the mean arrival over both levels 14 ps earlier, and then sped the clock
 branch of the worst response register: the response meets the budget with +8.9 ps on the
-partition's views and +5.5 ps in flat timing at SS.
+partition's views and +5.5 ps in flat timing at SS. In run 16 (release 1.1)
+the worst output, ``eval_rsp_rdata[18]``, meets it with +22.3 ps in flat
+timing at SS, and the worst path of the block, +19.5 ps, ends at the response
+registers' data inputs (``runs/r16_flat_excerpt.txt``,
+``build/top/reports/flat/flat_timing_func_SS.rpt``).
 
 Pin placement
 -------------
@@ -394,8 +402,9 @@ one clock leaf follow each other, and the leaves follow their branches
 (``flow/trc_top_scan_order.tcl``). The order is written to
 ``build/top/scan_chains.txt``, one register a line from ``scan_in`` to
 ``scan_out``, and it changes with every build of the top. The lengths and
-inversions are those of ``make scan-flush`` on the final databases of run 14;
-the restitching keeps each chain's registers, so they hold for release 1.1.
+inversions are those of ``make scan-flush`` on the final databases of run 16
+(release 1.1), the same as run 14's: the restitching keeps each chain's
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -473,21 +482,22 @@ rest on it are estimates:
 * the top's IR drop (1.32% VDD, 1.07% VSS) and the bank stacks' 18.6 mA a
   rail and 2.5 mA per um of strap width (run 11, ``make top-bank-current``,
   specification section Power grid),
-* the top's power of 127.0 mW in the workload, of which 120.5 mW is in the
-  partitions and SRAMs (run 11, ``build/top/signoff/report.json``).
+* the top's power of 127.1 mW in the workload, of which 120.5 mW is in the
+  partitions and SRAMs and 6.63 mW in the top's own cells (run 16,
+  ``build/top/signoff/report.json``; run 14: 127.2 mW and 6.75 mW).
 
 Open items
 ----------
 
-* Margins are thin: the flat skew at SS is 3.8 ps under its limit, the
-  top's hold at FF +4.2 ps (bank 6's SRAM data inputs) and flat setup at SS
-  +5.5 ps (the evaluation port's outputs), all in run 14.
+* Margins in release 1.1 (run 16): the flat skew at SS is 9.5 ps under its
+  limit, the top's hold at FF +5.0 ps and flat setup at SS +19.5 ps (run 14:
+  3.8, +4.2 and +5.5 ps). The flat setup across the partition pins is +40.5 ps
+  at SS (run 14: +46.8 ps), on paths from the evaluation-result input ports.
 * Neither the kit nor the specification gives a current-density limit, so the
   strap current at the bank stacks is reported but not judged.
-* Release 1.1 is not signed off. Run 15b, its development run of the top,
-  has 1,043 hold buffers, 18 of them at scan inputs (run 14: 8,509 and
-  6,362, ``scripts/top_hold_buffers.tcl``), and its own cells drew 6.63 mW in
-  the workload against 6.75 mW in run 14 (run record of run 15).
+* Release 1.1's top has 1,042 hold buffers, 18 of them at scan inputs (run
+  14: 8,509 and 6,362, ``scripts/top_hold_buffers.tcl``), and 3,736.7 um2 of
+  cells (run 14: 4,417.1 um2).
 * The ``trc_top`` Liberty views time the register and stream ports against
   one ``clk_core`` cycle, because a timing model carries no divided clock.
 * The hand-off SDC fits one netlist. Write it again after every change of the

@@ -207,6 +207,17 @@ changed a decision has a record in this folder.
      - 20,274 at synthesis, 24,593 placed
      - 3,736.9 um2 of cells
      - :doc:`r15_recovery`
+   * - 16
+     - both
+     - release run of 1.1 (make signoff from a fresh clone): SIGNOFF PASS at both levels, every own check passing; --record and --release PASS at both levels
+     - +19.5 (top and flat), +136.8 (partition)
+     - 0
+     - +5.0 (FF, top and flat)
+     - 0
+     - 0
+     - 20,274 at synthesis, 24,593 placed
+     - 3,736.7 um2 of cells, die 375.5 x 207.6
+     - :doc:`r16_release`
    * - 17a
      - trc_top
      - global route from 15b's placed database: gated branch delays after the gate, leaf delays shared up the tree (attempt 2, 8 threads)

@@ -2,14 +2,13 @@ Runs 17a and 17b: the top's clock tree for power and area
 =========================================================
 
 Run 15b left the top's own power at 6.628 mW and its cell area at
-3,736.9 um2, against the targets of 6.08 mW and 3,550 um2 (requirements:
-release 1.1, parts 3 and 4). This record gives the second and third attempt
-at both. Each acts on the clock tree, where run 15b's sign-off power table
+3,736.9 um2, against release 1.1's targets of 6.08 mW and 3,550 um2. This
+record gives the second and third attempt at both. Each acts on the clock tree, where run 15b's sign-off power table
 shows the largest part that the function does not fix. Both were built from
-run 15b's placed database through global route, and judged there; neither
-has been routed in detail or signed off. The release run of 1.1 (run 16)
-was started from commit ``f7ff8e5`` before these attempts, and carries
-neither.
+run 15b's placed database through global route and judged there; run 17a
+was then routed in detail. Neither has been signed off. The release run of
+1.1 (run 16) was started from commit ``f7ff8e5`` before these attempts, and
+carries neither.
 
 Where the clock tree's power and area lie in run 15b
 ----------------------------------------------------
@@ -128,13 +127,41 @@ Its ``clk_h`` skew in the estimate comes from one leaf (5 registers of the
 register port), 75 ps later than the rest, behind the net
 ``clknet_2_2_0_clk_h``, which the estimate's own global route gave 61 fF
 against 35 fF in 15b's. The flow's global route guides for that net are as
-long as 15b's (259 against 270 um of guide extent), so the late leaf is the
-estimate's routing, not the flow's; it is to be read again on the detailed
-route.
+long as 15b's (259 against 270 um of guide extent).
+
+Run 17a was then routed in detail and extracted at 3 threads (the flow's
+``detail_route`` and its parasitics stage), beside the release run. On its
+own extraction at SS it reads -43.8 ps on one endpoint
+(``u_eval_port/eval_rsp_rdata[35]``, launched by ``bank_at_output[2]``; the
+next endpoint +0.04 ps), which the setup ECO's 20 ps margin is there for;
+the release run's detail route read -9.8 ps. The clock reports across both
+levels on the detailed route's netlist and extraction (``scripts/top_clock_tree.tcl``,
+the flow's flat session), against the release run 16 at the same stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - detailed route, derated skew (ps)
+     - run 16 (release 1.1's flow)
+     - run 17a (attempt 2)
+   * - SS: clk_core / clk_h / clk_q
+     - 106.5 / 92.6 / 90.0
+     - 104.7 / 89.2 / 101.3
+   * - FF: clk_core / clk_h / clk_q
+     - 70.9 / 54.7 / 55.1
+     - 75.1 / 53.2 / 70.5
+
+The late ``clk_h`` leaf is gone there, so it was the estimate's routing.
+``clk_q`` reads 11 ps more skew at SS than run 16 before the ECO's leaf trim
+and the clock trim, which brought run 16 from 106.5 ps to 90.5 ps; whether
+they bring run 17a's ``clk_q`` under 100 ps has not been run. The power and
+area estimate of run 17a's detailed route equals its global route's (the
+same cells, placement parasitics), and run 16's detailed route gives exactly
+run 15b's global route figures (6.760 mW, 3,734.6 um2).
 
 Attempt 3 takes another 28 um2 and 0.04 mW off, and reads the best skew,
-but it ends global route with 1,533 hold buffers, above the 1,200 of the
-requirements' part 2 target: 740 from input ports and 579 ending at logic
+but it ends global route with 1,533 hold buffers, above release 1.1's target of
+1,200: 740 from input ports and 579 ending at logic
 only, by ``scripts/top_hold_buffers.tcl``. Before the hold repair at global
 route, the endpoints within 18 ps of hold were mostly the SRAMs' write data
 (284) and the partitions' ``res_data`` pins (226; 17a: 239 and none). Its
@@ -152,5 +179,5 @@ figures are 6.628 mW and 3,736.9 um2 signed off (run 15b's flow, release
 is left is the flops' own clock power (2.48 mW, fixed by the function), the
 leaves' clock nets, and the write-data nets to the eight banks.
 
-Not run: detailed route, the ECO stages, the flat reports on an extraction
-and sign-off of runs 17a and 17b.
+Not run: the ECO stages, the fill, the clock trim and sign-off of run 17a,
+and anything after global route of run 17b.

@@ -13,7 +13,7 @@ times) and a top (`trc_top`) with 12 SRAMs.
 
 <img src="doc/images/trc_top_cells.png" width="560" alt="Placed trc_top with the partitions' cells">
 
-*The final top of run 14, 375.5 x 207.6 um: the top's cells (blue) around
+*The final top of run 16 (release 1.1), 375.5 x 207.6 um: the top's cells (blue) around
 the probe-map SRAMs and bank stacks (orange), and the four partitions along
 the south edge with the partition's own cells drawn in each copy (`make
 top-picture`, from both levels' final databases).*
@@ -28,56 +28,59 @@ passed, and `signoff run --record` and then `--release` of each level ended
 in SIGNOFF PASS ([runs/r14_release.rst](runs/r14_release.rst)).
 
 Release 1.1, the recovery of area and power that closure left behind, is
-**not signed off yet**. Its flow is committed: synthesis for area, the top's
-scan chains stitched again in the order of the clock tree after it is built,
-RVT flops, Vt power recovery on the routed top, and the fixes to the routing
-ECO and the clock trim listed below. The partition is not rebuilt for 1.1.
-Its release run (run 16: `make signoff` from a fresh clone with an empty
-`build/`, started at commit `f7ff8e5` and moved before the top's sign-off to
-`9791ada`, which changes only `runs/signoff.csv`) is running; the partition
-has passed in it (SIGNOFF PASS, 28 checks), and its `--record` run, which
-wrote the same figures as release 1.0's record, and its `--release` run both
-ended in SIGNOFF PASS. The figures of the release 1.1 column below are still those of run
-15b, the top's development run on the committed partition views, from its
-second final database, built with the flow of commit `cf5a098` through the
-hold ECO and of commit `a04418c` from the `eco_limits` step on
-([runs/r15_recovery.rst](runs/r15_recovery.rst)).
+**signed off**: run 16, at commit `9791ada`. Its release run (`make signoff`
+from a fresh clone with an empty `build/`, in one go, exit 0 after 3 h 48 min)
+ended both levels' full `signoff run` in **SIGNOFF PASS** (partition 28
+checks, top 29 checks, the top's `record` check comparing the rebuild with
+run 15b's recorded figures), and every one of the project's own checks
+passed; `signoff run --record` and then `--release` of each level ended in
+SIGNOFF PASS (partition 29 checks, top 30 checks at `--release`). The run
+started at commit `f7ff8e5` and was moved, while the top was in global
+placement, to `9791ada`, which changes only `runs/signoff.csv`, a file that
+no stage reads ([runs/r16_release.rst](runs/r16_release.rst)). Release 1.1
+changes the top: synthesis for area, the top's scan chains stitched again in
+the order of the clock tree after it is built, RVT flops, Vt power recovery
+on the routed top, and the fixes to the routing ECO and the clock trim listed
+below. The partition is not rebuilt; its rebuild equals the committed views.
 
 The top's clock tree on `main` is ahead of release 1.1: gated branches are
 delayed after their gate and leaf delays are shared up the tree (attempt 2
-at power and area, run 17a). It has been judged at global route only
-([runs/r17_clock_recovery.rst](runs/r17_clock_recovery.rst)) and is in no
+at power and area, run 17a). It has been judged at global route and read
+again after detailed routing, not signed off
+([runs/r17_clock_recovery.rst](runs/r17_clock_recovery.rst)), and is in no
 release.
 
-| target (requirements) | limit | release 1.0 (run 14) | release 1.1 work (run 15b) |
+| target (requirements) | limit | release 1.0 (run 14) | release 1.1 (run 16) |
 |---|---|---|---|
-| clk_core period at SS, 0.63 V, 100 C, 5% OCV | 941 ps | partition: setup +136.8 ps at SS, hold +12.5 ps at FF; top: setup +8.9 ps at SS, hold +4.2 ps at FF; flat: setup +5.5 ps at SS, hold +4.2 ps at FF | partition as 1.0; top: setup +18.8 ps at SS, hold +5.7 ps at FF; flat: setup +18.8 ps at SS, hold +5.7 ps at FF |
+| clk_core period at SS, 0.63 V, 100 C, 5% OCV | 941 ps | partition: setup +136.8 ps at SS, hold +12.5 ps at FF; top: setup +8.9 ps at SS, hold +4.2 ps at FF; flat: setup +5.5 ps at SS, hold +4.2 ps at FF; across the partition pins +46.8 / +9.1 ps | partition as 1.0 (rebuilt equal); top: setup +19.5 ps at SS, hold +5.0 ps at FF; flat: setup +19.5 ps at SS, hold +5.0 ps at FF; across the partition pins +40.5 / +14.2 ps |
 | setup / hold uncertainty | 28 / 8 ps | in every SDC, checked by signoff sdc | same SDCs |
 | capture throughput | 544 Gb/s | 544.1 Gb/s (bench workload) | same RTL |
 | readback | 1 word per clk_q cycle | 1.000 | same RTL |
 | partition cells (estimate 22,000, limit 44,000) | | 22,485 at synthesis | as 1.0 |
 | top cells (estimate 14,000, limit 28,000) | | 24,021 at synthesis, 34,429 placed | 20,274 at synthesis, 24,593 placed |
-| top cell area | | 4,417.1 um2 | 3,736.9 um2 |
-| top hold buffers (`scripts/top_hold_buffers.tcl`) | | 8,509, of which 6,362 at scan inputs | 1,043, of which 18 at scan inputs |
+| top cell area | | 4,417.1 um2 | 3,736.7 um2 |
+| top hold buffers (`scripts/top_hold_buffers.tcl`) | | 8,509, of which 6,362 at scan inputs | 1,042, of which 18 at scan inputs |
 | partition outline (goal) | 6,500 um2 | 6,391.5 um2 | as 1.0 |
 | top outline (goal) | 79,000 um2 | 77,957 um2 (375.5 x 207.6 um) | same floorplan |
 | top channels between partitions | 12 um at most | 11.6 um | same floorplan |
 | routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | same |
-| SLVT share | 35% at most | partition 8.2% of cell area, top 0.0% | top 0.0% |
-| static IR drop, partition share | 0.5% | 0.264% | as 1.0 |
+| SLVT share | 35% at most | partition 8.2% of cell area, top 0.0% | partition 8.2%, top 0.0% (one cell) |
+| static IR drop, partition share | 0.5% | 0.264% | 0.264% |
 | static IR drop, top share, bumps as sources | 2.5% | 1.32% | 1.32% |
-| insertion delay from the block pin, SS | 595 ps clk_core, 714 ps clk_h and clk_q | 470.7 / 461.8 / 465.3 ps (flat, derated) | 453.2 / 450.4 / 450.6 ps |
-| clock skew within each clock, across partitions and top | 100 ps | 96.2 / 86.0 / 79.6 ps at SS, 69.7 / 61.8 / 55.6 ps at FF (flat, derated) | 91.1 / 81.8 / 81.1 ps at SS, 65.6 / 47.7 / 50.3 ps at FF |
-| cross-ratio arrival difference | 100 ps | 92.2 ps at SS, 59.3 ps at FF (flat) | 85.1 ps at SS, 56.5 ps at FF |
-| top's own power in the workload (TT) | | 6.753 mW (power_mw 127.22 less macro 120.46; clock 2.557, sequential 2.561, combinational 1.635) | 6.628 mW (power_mw 127.09 less macro 120.46; clock 2.455, sequential 2.466, combinational 1.706) |
-| four-state run, dividers in phase | pass | pass (4 runs) | same RTL |
-| scan flush through every chain | pass | partition 3 of 3, top 15 of 15 | top 15 of 15 |
+| insertion delay from the block pin, SS | 595 ps clk_core, 714 ps clk_h and clk_q | 470.7 / 461.8 / 465.3 ps (flat, derated) | 451.7 / 449.6 / 449.7 ps |
+| clock skew within each clock, across partitions and top | 100 ps | 96.2 / 86.0 / 79.6 ps at SS, 69.7 / 61.8 / 55.6 ps at FF (flat, derated) | 90.5 / 82.2 / 81.9 ps at SS, 65.6 / 47.9 / 51.1 ps at FF |
+| cross-ratio arrival difference | 100 ps | 92.2 ps at SS, 59.3 ps at FF (flat) | 87.2 ps at SS, 57.0 ps at FF |
+| top's own power in the workload (TT) | | 6.753 mW (power_mw 127.22 less macro 120.46; clock 2.557, sequential 2.561, combinational 1.635; leakage 0.024) | 6.625 mW (power_mw 127.09 less macro 120.46; clock 2.457, sequential 2.466, combinational 1.703; leakage 0.006) |
+| four-state run, dividers in phase | pass | pass (4 runs) | pass (4 runs) |
+| scan flush through every chain | pass | partition 3 of 3, top 15 of 15 | partition 3 of 3, top 15 of 15 |
 
 To rebuild release 1.0, check out commit `0a539bb` with an empty `build/`
 and run `make -k signoff NUM_CORES=12`; at that commit the top's thread count
-was not pinned, and run 14 built the top at 12 threads. From release 1.1 on,
-`make signoff` alone builds a release: the partition's thread count is pinned
-at 6 and the top's at 12 (`TOP_CORES`).
+was not pinned, and run 14 built the top at 12 threads. To rebuild release
+1.1, check out commit `9791ada` with an empty `build/` and run `make
+signoff`: the partition's thread count is pinned at 6 and the top's at 12
+(`TOP_CORES`). On `main`, `make signoff` builds the top with the clock tree
+of attempt 2, which no release has signed off yet.
 
 ## What is closed and what is open
 
@@ -95,24 +98,36 @@ Closed:
   top's bench alone, which binds at a release). Coverage 99.7% of lines and
   99.6% of branches at the top, 100% at the partition. Each surviving mutant
   has an argument in [doc/verification.rst](doc/verification.rst).
-- Release 1.0, both levels from synthesis to GDS in one `make signoff`, each
-  signed off by the `signoff` command, with every own check passing (run 14).
+- Release 1.0 (run 14) and release 1.1 (run 16), both levels from synthesis
+  to GDS in one `make signoff`, each signed off by the `signoff` command, with
+  every own check passing, and `--record` and `--release` passing at both
+  levels.
 - Power and area breakdown of run 14 by unit, stage and kind, reconciled with
   sign-off's figures (`scripts/power_breakdown.py`,
   [runs/r14_breakdown.txt](runs/r14_breakdown.txt)).
 - Scan chains in clock tree order (`flow/trc_top_scan_order.tcl`): in run
   15b 3,605 of chain 0's 4,000 hops share a clock leaf (825 in the placed
-  order), and the top has 1,043 hold buffers, 18 of them at scan inputs (run
-  14: 8,509 and 6,362). The shift hold margin at global route is taken from
+  order), and release 1.1's top (run 16) has 1,042 hold buffers, 18 of them
+  at scan inputs (run 14: 8,509 and 6,362). The shift hold margin at global route is taken from
   the correlation of global route with sign-off (14.7 ps).
 - Routing ECO without DRT-1231: the cause was wire ends on gcell lines inside
-  the nets' own pins, which the ECO now reroutes; run 15b's setup ECO ended
-  at 0 markers (runs 11, 13 and 14: DRT-1231, then 1,571 leftover markers).
+  the nets' own pins, which the ECO now reroutes; the setup, hold and
+  limits ECOs of runs 15b and 16 each ended at 0 markers (runs 11, 13 and 14:
+  DRT-1231, then 1,571 leftover markers).
   The ECO stages read the extraction before the constraints, as sign-off
   does.
 - The clock trim takes the partitions' register band from a flat session of
   the filled top with the partition's netlist and extraction
   (`scripts/top_partition_band.tcl`), not from figures of run 13.
+- Pins over the slew limit after the setup ECO's `repair_design`
+  (`place8088/A`, 389 ps against 320 ps at SS, failed run 15b's first final
+  sign-off): the setup ECO and a later step at SS (`eco_limits`) put a buffer
+  halfway along the wire to such a pin or upsize its driver; in run 16 the
+  setup ECO mended that pin and `eco_limits` found none
+  ([runs/r15_recovery.rst](runs/r15_recovery.rst)).
+- The record (`runs/signoff.csv`) holds release 1.1's figures, from run 16's
+  `--record` runs; before the release run it held run 15b's, so that the
+  release run's `record` check compared the clean rebuild with them.
 - CI (`.ci/run`, which calls `make ci`) passed in a fresh clone with an empty
   HOME at commit `78c4eee`, in 1,098 s on 3 cores.
 - Own checks: dead cells after synthesis at both levels, read errors in the
@@ -121,43 +136,34 @@ Closed:
 
 Open:
 
-- Release 1.1 is not signed off until its release run (run 16) ends with
-  SIGNOFF PASS at the top, followed by `signoff run --record` and
-  `--release` of the top and `make handoff`.
 - Synthesis target of 18,000 cells missed after three attempts: 20,274 at
   synthesis and 18,605 entering placement, because the kit's scan flops have
   only QN and 3,497 inverters remain.
-- Top cell area target of 3,550 um2 missed after three attempts: 3,736.9 um2
-  signed off in run 15b (release 1.1's flow), 3,681.9 um2 at global route with
-  attempt 2 (run 17a), and 3,654.3 um2 at global route with attempt 3 (run
-  17b: the gated subtrees' BUFx16f sized to BUFx4), which was not taken
+- Top cell area target of 3,550 um2 missed after three attempts: 3,736.7
+  um2 signed off in release 1.1 (run 16; its development run 15b: 3,736.9),
+  3,681.9 um2 at global route with attempt 2 (run 17a), and 3,654.3 um2 at
+  global route with attempt 3 (run 17b: the gated subtrees' BUFx16f sized to
+  BUFx4), which was not taken
   because its hold repair left 1,533 hold buffers (the target is 1,200) and
   setup at -21.9 ps. The flops take 1,774.5 um2 and the logic 1,088 um2.
-- Top power target of 6.08 mW missed after three attempts: 6.628 mW signed
-  off in run 15b, and an estimated 6.42 mW (attempt 2) and 6.38 mW (attempt 3)
-  at global route, against 6.76 mW estimated for run 15b there. The flops'
+- Top power target of 6.08 mW missed after three attempts: 6.625 mW signed
+  off in release 1.1 (run 16; run 15b: 6.628 mW), and an estimated 6.42 mW
+  (attempt 2) and 6.38 mW (attempt 3) at global route, against 6.76 mW
+  estimated for run 15b and for run 16 there
+  (`scripts/top_power_estimate.tcl`). The flops'
   own clock power (2.48 mW) is fixed by the function. The data nets' buffers
   drew 1.14 mW in run 15b against 0.74 mW in run 14; 0.56 mW of it is on the
   64 write-data nets that the evaluation port drives to all eight banks.
-- Attempt 2 (on `main`, run 17a) has not been routed in detail or signed off;
-  one `clk_h` leaf read 75 ps late in its global route estimate across both
-  levels, which the estimate's own global route gave a longer wire than the
-  flow's guides hold.
-- The setup ECO's `repair_design` left one pin over the slew limit
-  (`place8088/A`, 389 ps against 320 ps at SS) in run 15b, which failed
-  sign-off's electrical group on the first final database. The ECO now mends
-  such pins (a buffer halfway along the wire, or a larger driver) in a step at
-  SS after the hold repair (`eco_limits`), which put a buffer halfway along
-  that wire in run 15b's second final database, and after the setup repair,
-  which runs for the first time in the release run. The top's full `signoff
-  run` of that database passed every check but `record` (29 passed), which
-  compared the figures with release 1.0's record: cell area, cells at
-  synthesis and wire length moved beyond its tolerance, as release 1.1
-  intends ([runs/r15b_signoff.txt](runs/r15b_signoff.txt)). Its flat
-  reports, scan flush and hold buffer count pass. Run 15b's figures are now
-  the top's record (`signoff run --record` of those checks, commit
-  `9791ada`), so the release run's `record` check compares the clean rebuild
-  with them.
+- Attempt 2 (on `main`, run 17a) is routed in detail but has not been
+  through the ECO stages or signed off. Across both levels its detailed route
+  reads `clk_q` skew 101.3 ps at SS before the ECO's leaf trim and the clock
+  trim (release 1.1 at the same stage: 90.0 ps, 81.9 ps after them), and
+  one endpoint at -43.8 ps of setup, which the setup ECO's margin is there
+  for.
+- The flat setup slack across the partition pins fell from +46.8 ps (run 14)
+  to +40.5 ps at SS in release 1.1; the partition is unchanged, and the worst
+  path runs from an evaluation-result input port, whose budget follows the
+  mean register arrival over both levels, into partition 0.
 - Current density at the bank stacks is not judged, because neither the PDK
   nor the specification gives a limit.
 - The `trc_top` Liberty views time the register and stream ports against one
