@@ -41,7 +41,8 @@ no stage reads ([runs/r16_release.rst](runs/r16_release.rst)). Release 1.1
 changes the top: synthesis for area, the top's scan chains stitched again in
 the order of the clock tree after it is built, RVT flops, Vt power recovery
 on the routed top, and the fixes to the routing ECO and the clock trim listed
-below. The partition is not rebuilt; its rebuild equals the committed views.
+below. The partition's flow is release 1.0's, and its rebuild in run 16
+equals the committed views.
 
 The top's clock tree on `main` is ahead of release 1.1: gated branches are
 delayed after their gate and leaf delays are shared up the tree (attempt 2
