@@ -198,33 +198,57 @@ proc repair_limits_vt {{rounds 3}} {
 
 # Mend the pins over their slew or capacitance limit on the extraction, where the resizer's own estimate of
 # the wire read them within the limit. An input pin far from its driver gets a buffer halfway along, and a
-# driver over its capacitance limit is upsized. In run 15b place8088/A, 94 um from its BUFx3 driver, read
-# 389 ps against 320 ps at SS, and the driver upsized to BUFx4f still left 355 ps.
+# buffer or inverter over its limit is upsized. Any other driver over its limit gets a buffer halfway to its
+# farthest load: in run 17a a scan flop's QN over the slew limit drove the next flop's scan input far away.
+# A pin on a net that this call has already mended is left, since the session's parasitics of that net are
+# those before the mend. In run 15b place8088/A, 94 um from its BUFx3 driver, read 389 ps against 320 ps at
+# SS, and the driver upsized to BUFx4f still left 355 ps.
 proc mend_limit_pins {} {
   set sizes {BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24} INV {1 2 3 4 5 6 8 11 13}}
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set mended 0
+  set mended_nets [dict create]
   sta::find_timing
   foreach name [lsort -unique [limit_pins]] {
     set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set net_name [get_full_name $net]
+    if {[dict exists $mended_nets $net_name]} {
+      puts "eco: $name is on $net_name, mended already in this step"
+      continue
+    }
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    set driver_inst [sta::sta_to_db_inst [$driver instance]]
+    set master_name [[$driver_inst getMaster] getName]
+    set load ""
     if {[get_property $pin direction] eq "input"} {
-      set net [get_nets -of_objects $pin]
-      set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-      set load_inst [sta::sta_to_db_inst [$pin instance]]
-      set driver_inst [sta::sta_to_db_inst [$driver instance]]
+      set load $pin
+    } elseif {![regexp {^(BUF|INV)x(\d+f?)_(ASAP7_75t_\w+)$} $master_name -> kind size suffix]} {
+      # the load farthest from the driver
+      lassign [$driver_inst getLocation] x0 y0
+      set farthest -1
+      foreach other [get_pins -of_objects $net -filter "direction == input"] {
+        lassign [[sta::sta_to_db_inst [$other instance]] getLocation] x y
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$distance > $farthest} {
+          set farthest $distance
+          set load $other
+        }
+      }
+      if {$load eq ""} {
+        error "eco: $name ($master_name) is over its limit and drives no input pin"
+      }
+    }
+    if {$load ne ""} {
+      set load_inst [sta::sta_to_db_inst [$load instance]]
       lassign [$load_inst getLocation] x1 y1
       lassign [$driver_inst getLocation] x0 y0
       set location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -load_pins $pin -location $location \
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -load_pins $load -location $location \
         -buffer_name limit_buffer$mended -net_name limit_net$mended
-      puts "eco: buffer halfway to $name for its slew limit"
+      puts "eco: buffer halfway to [get_full_name $load] for the limit at $name"
     } else {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      set master_name [[$inst getMaster] getName]
-      if {![regexp {^(BUF|INV)x(\d+f?)_(ASAP7_75t_\w+)$} $master_name -> kind size suffix]} {
-        error "eco: $name ($master_name) is over its limit and is no buffer or inverter"
-      }
       set ladder [dict get $sizes $kind]
       set bigger ""
       foreach next [lrange $ladder [expr {[lsearch -exact $ladder $size] + 2}] end] {
@@ -237,9 +261,10 @@ proc mend_limit_pins {} {
       if {$bigger eq ""} {
         error "eco: $name ($master_name) is over its limit and has no larger size"
       }
-      $inst swapMaster $bigger
+      $driver_inst swapMaster $bigger
       puts "eco: $name upsized from $master_name to [$bigger getName] for its limit"
     }
+    dict set mended_nets $net_name 1
     incr mended
   }
   return $mended

@@ -130,7 +130,8 @@ Closed:
   `--record` runs; before the release run it held run 15b's, so that the
   release run's `record` check compared the clean rebuild with them.
 - CI (`.ci/run`, which calls `make ci`) passed in a fresh clone with an empty
-  HOME at commit `78c4eee`, in 1,098 s on 3 cores.
+  HOME at commit `8c31791`, in 899 s on 3 cores; later commits change the
+  README and the top's ECO step, which CI does not run.
 - Own checks: dead cells after synthesis at both levels, read errors in the
   partition's clock reports, the bank current reported as estimates, and the
   top's hold buffers by kind.
