@@ -179,5 +179,16 @@ figures are 6.628 mW and 3,736.9 um2 signed off (run 15b's flow, release
 is left is the flops' own clock power (2.48 mW, fixed by the function), the
 leaves' clock nets, and the write-data nets to the eight banks.
 
-Not run: the ECO stages, the fill, the clock trim and sign-off of run 17a,
-and anything after global route of run 17b.
+Run 17a's setup ECO (12 threads) then stopped in the step that mends pins
+over their limits: a scan flop's QN (``gen_bank[2].u_bank/bank_data[56]``)
+read over the slew limit, and the step upsized only buffers and inverters.
+Three input pins of the same net (``_02180_``) were over the limit too, and
+the step had already put a buffer halfway to one of them. The step now puts
+a buffer halfway to the farthest load of any other driver over its limit,
+and leaves the pins of a net that it has mended in the same call, whose
+parasitics in the session are those before the mend; ``eco_limits`` after
+the hold ECO reads a fresh extraction. The repeated setup ECO upsized one
+inverter and put one buffer on ``_02180_``, and its setup repair met the 20 ps
+margin (+20.4 ps in its session).
+
+Not run: sign-off of run 17a, and anything after global route of run 17b.
