@@ -172,12 +172,14 @@ Decision
 --------
 
 Attempt 2 is in the flow on ``main`` for the next release of the top; it is
-not in release 1.1, whose release run had started from ``f7ff8e5``. The
-targets of 6.08 mW and 3,550 um2 are missed after three attempts: the best
-figures are 6.628 mW and 3,736.9 um2 signed off (run 15b's flow, release
-1.1), and 6.42 mW and 3,681.9 um2 estimated at global route (attempt 2). What
-is left is the flops' own clock power (2.48 mW, fixed by the function), the
-leaves' clock nets, and the write-data nets to the eight banks.
+not in release 1.1, whose release run had started from ``f7ff8e5``, and its
+final database fails sign-off as listed above. The targets of 6.08 mW and
+3,550 um2 are missed after three attempts: the best figures signed off are
+release 1.1's 6.625 mW and 3,736.7 um2 (run 16); attempt 2 reached 6.285 mW
+and 3,686.7 um2 on a final database that fails sign-off, and attempt 3
+3,654.3 um2 at global route. What is left is the flops' own clock power
+(2.48 mW, fixed by the function), the leaves' clock nets, and the write-data
+nets to the eight banks.
 
 Run 17a's setup ECO (12 threads) then stopped in the step that mends pins
 over their limits: a scan flop's QN (``gen_bank[2].u_bank/bank_data[56]``)
@@ -191,4 +193,49 @@ the hold ECO reads a fresh extraction. The repeated setup ECO upsized one
 inverter and put one buffer on ``_02180_``, and its setup repair met the 20 ps
 margin (+20.4 ps in its session).
 
-Not run: sign-off of run 17a, and anything after global route of run 17b.
+Run 17a then went through the hold ECO (11 hold buffers, 0 markers),
+``eco_limits`` (no pin left over a limit), the fill and the clock trim
+(estimated skew 110.4 to 97.2 ps for ``clk_core``) to a final database,
+which was read by a part of sign-off (``signoff run --only
+size,placement,power,slack,electrical,clocks,routing,constrained``, no DRC,
+LVS or IR), the flat clock reports and ``scripts/top_hold_buffers.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - final database
+     - release 1.1 (run 16)
+     - attempt 2 (run 17a)
+   * - top's own power, sign-off's power check (mW)
+     - 6.625
+     - 6.285
+   * - clock_power_mw
+     - 2.457
+     - 2.189
+   * - cell area (um2) / placed cells
+     - 3,736.7 / 24,593
+     - 3,686.7 / 24,064
+   * - hold buffers (at scan inputs)
+     - 1,042 (18)
+     - 823 (15)
+   * - setup at SS / hold (ps)
+     - +19.5 / +5.0
+     - +12.4 / -4.8 (shift, FF: ``s_axil_araddr[5]`` to ``u_register_port/ar_address[5]``, 4 endpoints)
+   * - clock slew at TT (limit 60 ps)
+     - pass
+     - 79.7 ps at ``u_readback_control/taken``
+   * - flat skew at SS / FF (ps)
+     - 90.5 / 82.2 / 81.9; 65.6 / 47.9 / 51.1
+     - 97.2 / 91.7 / 93.6; 68.6 / 53.1 / 67.7
+   * - cross-ratio at SS / FF (ps, limit 100)
+     - 87.2 / 57.0
+     - 101.3 / 71.7
+
+Attempt 2 takes 0.34 mW (5.1%) and 50 um2 off the top's own cells at sign-off
+but does not pass: sign-off's ``slack`` (shift-mode hold at FF from an input
+port) and ``clocks`` (one clock pin's slew) fail, the cross-ratio report
+fails at SS, and the flat skew at SS rises by 7 to 12 ps. Its power is still
+above the 6.08 mW target.
+
+Not run: DRC, LVS, IR and the rest of sign-off of run 17a, and anything after
+global route of run 17b.

@@ -46,9 +46,11 @@ equals the committed views.
 
 The top's clock tree on `main` is ahead of release 1.1: gated branches are
 delayed after their gate and leaf delays are shared up the tree (attempt 2
-at power and area, run 17a). It has been judged at global route and read
-again after detailed routing, not signed off
-([runs/r17_clock_recovery.rst](runs/r17_clock_recovery.rst)), and is in no
+at power and area, run 17a). Its final database draws 6.285 mW in the
+top's own cells (release 1.1: 6.625) but fails sign-off: hold -4.8 ps in
+shift mode at FF from an input port, one clock pin's slew 79.7 ps against 60
+ps at TT, and the cross-ratio 101.3 ps at SS
+([runs/r17_clock_recovery.rst](runs/r17_clock_recovery.rst)). It is in no
 release.
 
 | target (requirements) | limit | release 1.0 (run 14) | release 1.1 (run 16) |
@@ -149,19 +151,20 @@ Open:
   because its hold repair left 1,533 hold buffers (the target is 1,200) and
   setup at -21.9 ps. The flops take 1,774.5 um2 and the logic 1,088 um2.
 - Top power target of 6.08 mW missed after three attempts: 6.625 mW signed
-  off in release 1.1 (run 16; run 15b: 6.628 mW), and an estimated 6.42 mW
-  (attempt 2) and 6.38 mW (attempt 3) at global route, against 6.76 mW
+  off in release 1.1 (run 16; run 15b: 6.628 mW), 6.285 mW on attempt 2's
+  final database, which fails sign-off, and an estimated 6.42 mW (attempt 2)
+  and 6.38 mW (attempt 3) at global route, against 6.76 mW
   estimated for run 15b and for run 16 there
   (`scripts/top_power_estimate.tcl`). The flops'
   own clock power (2.48 mW) is fixed by the function. The data nets' buffers
   drew 1.14 mW in run 15b against 0.74 mW in run 14; 0.56 mW of it is on the
   64 write-data nets that the evaluation port drives to all eight banks.
-- Attempt 2 (on `main`, run 17a) is routed in detail but has not been
-  through the ECO stages or signed off. Across both levels its detailed route
-  reads `clk_q` skew 101.3 ps at SS before the ECO's leaf trim and the clock
-  trim (release 1.1 at the same stage: 90.0 ps, 81.9 ps after them), and
-  one endpoint at -43.8 ps of setup, which the setup ECO's margin is there
-  for.
+- Attempt 2 (on `main`, run 17a) fails sign-off on its final database (a
+  part of sign-off was run: no DRC, LVS or IR): hold -4.8 ps in shift mode at
+  FF on 4 endpoints from `s_axil_araddr`, a clock pin's slew 79.7 ps at TT
+  (`u_readback_control/taken`), and the cross-ratio report 101.3 ps at SS;
+  its flat skew at SS is 97.2 / 91.7 / 93.6 ps (release 1.1: 90.5 / 82.2 /
+  81.9). `make signoff` on `main` builds this tree.
 - The flat setup slack across the partition pins fell from +46.8 ps (run 14)
   to +40.5 ps at SS in release 1.1; the partition is unchanged, and the worst
   path runs from an evaluation-result input port, whose budget follows the
