@@ -220,14 +220,14 @@ changed a decision has a record in this folder.
      - :doc:`r16_release`
    * - 17a
      - trc_top
-     - global route from 15b's placed database: gated branch delays after the gate, leaf delays shared up the tree (attempt 2, 8 threads)
-     - +10.2 (global route)
+     - final database from 15b's placed one: gated branch delays after the gate, leaf delays shared up the tree (attempt 2; global route at 8 threads, detailed route at 3, ECOs at 12); part of sign-off FAILS: shift hold at FF, one clock pin's slew, cross-ratio 101.3 ps
+     - +12.4 (top)
      - 0
-     - +14.8 (FF, shift, global route)
+     - -4.8 (FF, shift)
      - 0
-     - n/a
-     - 24,028 cells at global route, 812 hold buffers
-     - 3,681.9 um2 of cells, 6.42 mW estimated
+     - not run
+     - 24,064 placed, 823 hold buffers
+     - 3,686.7 um2 of cells, own power 6.285 mW
      - :doc:`r17_clock_recovery`
    * - 17b
      - trc_top

@@ -145,7 +145,8 @@ Open:
   only QN and 3,497 inverters remain.
 - Top cell area target of 3,550 um2 missed after three attempts: 3,736.7
   um2 signed off in release 1.1 (run 16; its development run 15b: 3,736.9),
-  3,681.9 um2 at global route with attempt 2 (run 17a), and 3,654.3 um2 at
+  3,686.7 um2 on attempt 2's final database (run 17a), which fails
+  sign-off, and 3,654.3 um2 at
   global route with attempt 3 (run 17b: the gated subtrees' BUFx16f sized to
   BUFx4), which was not taken
   because its hold repair left 1,533 hold buffers (the target is 1,200) and
