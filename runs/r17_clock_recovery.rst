@@ -239,3 +239,77 @@ above the 6.08 mW target.
 
 Not run: DRC, LVS, IR and the rest of sign-off of run 17a, and anything after
 global route of run 17b.
+
+Causes of run 17a's failures
+----------------------------
+
+Read from run 17a's final database and its part of sign-off (the timing
+reports of ``slack`` and ``clocks``, and OpenSTA sessions on the same
+database, sign-off's extraction and Liberty list for the corner), against
+release 1.1's final database (run 16) in the same sessions:
+
+- **Shift-mode hold at FF, -4.8 ps from ``s_axil_araddr[5]`` into
+  ``u_register_port/ar_address[5]``.** In shift mode every port is budgeted
+  at the mean ``scan_clk`` arrival (``at_mean_arrival``, ``-min 0``); the
+  reference register is ``gen_bank[5].u_bank/gen_hold[2].word[32]`` at
+  222.1 ps (early, FF), and the register port's clock pin arrives at
+  254.7 ps (late). Release 1.1 has 219.1 and 254.5 ps, so the register
+  port's clock moved by 3 ps at most; the data path did not: 263.2 ps of
+  arrival in run 17a (port buffer and one AO21), 293.1 ps in run 16, whose
+  path carries a hold buffer. The hold ECO repairs the functional mode at FF
+  only, and ``eco_limits`` repairs slew and capacitance at SS only, so the
+  shift mode is repaired once, at global route, with a margin of 14.7 ps
+  taken from the scan inputs of run 14. That stage inserted 459 hold buffers
+  in run 16 (worst -16.4 ps before it) and 23 in run 17a (worst +7.7 ps),
+  so this path read at least 14.7 ps at global route and -4.8 ps at
+  sign-off. The miss is there already on the filled database before the
+  clock trim (-4.9 ps), and a session with ``test_mode`` free, as the flow
+  times the shift mode, reads -6.0 ps on the final extraction: a hold repair
+  of the shift mode on the extraction sees it. The port's budget is not the
+  cause and stays.
+- **Clock pin slew of 79.7 ps at TT at ``u_readback_control/taken``.** The
+  pin is one of two registers on ``clock_leaf_split1_out``, 48 um apart,
+  driven by ``clock_leaf_split1`` (BUFx8) with 18.2 fF of wire (13.6 fF in
+  run 16). The buffer was LVT up to the detailed route; the setup ECO's leaf
+  trim (``trim_leaves_vt``) swapped it to RVT, since its leaf came early,
+  and the far pin then read 79.7 ps at TT (run 16, LVT: 37.2 ps). The leaf
+  trim and the clock trim swap Vt without reading slew, the tree stage ran
+  before the swap, and ``eco_limits`` holds pins to Liberty's and the
+  constraints' limits at SS, not to sign-off's 60 ps on clock pins.
+- **``clk_q`` skew of 93.6 ps and the cross-ratio of 101.3 ps at SS.** Both
+  end at ``u_readback_control/consumed[1]``, the latest ``clk_q`` register
+  (457.6 ps derated), against ``u_readback_control/base_half[0]``, the
+  earliest (364.0 ps), and, for the cross-ratio, against the register
+  port's earliest ``clk_h`` registers (357.7 ps). Both registers hang under
+  ``clkbuf_1_0__f_clk_q`` behind the ``clk_q`` gate. In run 16 each had a
+  delay buffer of its own at its leaf (``clock_balance458`` and
+  ``clock_balance460``); attempt 2 put one shared delay
+  (``clock_balance166``) ahead of ``clkbuf_1_0__f_clk_q``, since at the tree
+  stage every leaf below it was early. After routing, ``consumed[1]``'s
+  leaf (``clkbuf_leaf_22_clk_q``, 40 um from its parent) came late and
+  kept the shared delay, while ``base_half[0]``'s leaf was early and its
+  buffer was swapped to RVT by the leaf trim: 36 ps between the two leaves
+  at the leaf buffers' outputs, against 6.5 ps in run 16. The clock trim
+  works on the worst family only and stops when that family stalls: in run
+  17a ``clk_core`` stalled at 97.2 ps ("no swap above
+  ``gen_channel[2].u_probe_map/map_data[113]`` or
+  ``gen_bank[0].u_bank/cap_credit`` lowers ``clk_core``") and the trim
+  never reached ``clk_q`` or ``clk_h``. Before the trim, run 17a's estimate
+  read 110.4 ps for ``clk_core`` (run 16: 97.7 ps) and its setup -10.9 ps
+  (run 16: +19.6 ps); the top's own ``clk_core`` registers spread over 39.1
+  ps nominal (run 16: 30.1 ps).
+
+The fixes that these justify, all after the detailed route:
+
+- a hold ECO step of the shift mode at FF on the extraction
+  (``TOP_ECO_STEP=shift``, ``eco_shift.odb``, between the hold ECO and
+  ``eco_limits``), with ``test_mode`` free as at global route and the hold
+  ECO's margin of 5 ps;
+- no Vt swap of the leaf trim or the clock trim that takes a clock pin on the
+  buffer's net, or on the leaf's, over 60 ps of slew in the session (SS,
+  whose slews lie above TT's, where sign-off checks);
+- the clock trim goes on to the next family above its goal when one stalls,
+  and takes no swap that raises another family above its skew or the goal.
+
+None of them acts on the top's ``clk_core`` spread before the trim, which
+set run 17a's 97.2 ps; release 1.1's column asks for at most 90.5 ps.
