@@ -2,6 +2,11 @@
 
 set delay_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 12.0
+# Sign-off holds every clock pin to 60 ps of slew at TT, in both modes. The swaps below read the slow corner,
+# whose slews lie above the typical ones, so holding them to 60 ps there also holds them at TT. In run 17a
+# the leaf trim swapped clock_leaf_split1 (BUFx8, 18 fF of wire to two registers 48 um apart) to RVT, and
+# its far pin read 79.7 ps at TT.
+set clock_slew_ceiling 60.0
 
 # Refresh the parasitics after an edit: estimated from placement or the global route, or on the routed
 # database the extracted SPEF again, with the new nets estimated from placement
@@ -542,6 +547,25 @@ proc leaf_chain {entry} {
   return $chain
 }
 
+# Whether a clock buffer's output drives a pin over the clock slew ceiling in this session
+proc clock_slew_over {inst} {
+  sta::find_timing
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max] > $::clock_slew_ceiling} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Bring early leaves toward the target by swapping the buffers that clock them alone from LVT to RVT, one a
 # round. The footprint stays, so the routing stands: new buffers on the routed top made the router stop on
 # pins beside them (DRT-1231).
@@ -555,18 +579,25 @@ proc trim_leaves_vt {target parasitics {percentile 0.95}} {
   puts [format "clock: %d leaves, %.1f to %.1f ps, target %.1f ps" [llength $leaves] \
     [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target]
   set swapped 0
+  set held 0
   for {set round 1} {$round <= 6} {incr round} {
     set changed 0
     foreach leaf $leaves mean $means {
       if {$target - $mean <= 4.0} {
         continue
       }
-      foreach inst [leaf_chain [lindex $leaf 1]] {
+      set chain [leaf_chain [lindex $leaf 1]]
+      foreach inst $chain {
         set name [[$inst getMaster] getName]
         if {[string match *_ASAP7_75t_L $name]} {
           set slower [[ord::get_db] findMaster [string range $name 0 end-1]R]
           if {$slower ne "NULL"} {
             $inst swapMaster $slower
+            if {[clock_slew_over $inst] || [clock_slew_over [lindex $chain 0]]} {
+              $inst swapMaster [[ord::get_db] findMaster $name]
+              incr held
+              continue
+            }
             incr changed
             break
           }
@@ -581,6 +612,7 @@ proc trim_leaves_vt {target parasitics {percentile 0.95}} {
     puts [format "clock: Vt round %d, %d buffers to RVT, leaves now %.1f to %.1f ps against %.1f ps" $round \
       $changed [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target]
   }
+  puts "clock: $held swaps to RVT taken back, since a clock pin would read over $::clock_slew_ceiling ps of slew"
   return $swapped
 }
 
@@ -825,10 +857,11 @@ proc trim_movable {node speed} {
   return 1
 }
 
-# Trim the worst family's skew toward a goal (ps, estimated) by Vt swaps, one a round: try each swap above
-# its earliest sink (LVT to RVT) and its latest (RVT to LVT), keep the one that lowers the worst family's
-# skew most without lowering the setup slack below the floor (ps), and stop when none helps. The footprint
-# stays, so the routing stands.
+# Trim each family's skew toward a goal (ps, estimated) by Vt swaps, one a round, the worst family first:
+# try each swap above its earliest sink (LVT to RVT) and its latest (RVT to LVT), keep the one that lowers
+# that family's skew most without raising another family above its skew or the goal, without lowering the
+# setup slack below the floor (ps) and without a clock pin over the slew ceiling, and go on to the next
+# family when none helps. The footprint stays, so the routing stands.
 proc trim_skew_vt {goal setup_floor {rounds 80}} {
   set ::trim_parent {}
   set ::trim_children {}
@@ -860,13 +893,21 @@ proc trim_skew_vt {goal setup_floor {rounds 80}} {
     [dict size $::trim_parent] [dict size $::trim_sink_kind] [trim_format $skews] $setup $floor]
   set tried {}
   set swaps 0
-  for {set round 1} {$round <= $rounds && $worst > $goal} {incr round} {
-    # the worst family's earliest and latest sinks, and the swaps above them
+  # Families that no swap lowers any further. In run 17a the trim stopped when clk_core stalled at 97.2 ps and
+  # never reached clk_q, whose earliest and latest registers (93.6 ps) sat on two leaves under one gate.
+  set stalled {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # the worst family above the goal that has not stalled, and its earliest and latest sinks
     set family ""
+    set family_skew $goal
     dict for {name figures} $skews {
-      if {[lindex $figures 0] == $worst} {
+      if {![dict exists $stalled $name] && [lindex $figures 0] > $family_skew} {
         set family $name
+        set family_skew [lindex $figures 0]
       }
+    }
+    if {$family eq ""} {
+      break
     }
     lassign [dict get $skews $family] -> -> first_sink -> last_sink
     set candidates {}
@@ -880,8 +921,10 @@ proc trim_skew_vt {goal setup_floor {rounds 80}} {
         lappend candidates $node $twin $speed
       }
     }
+    # keep the swap that lowers the family's skew most, raises no other family above its skew or the goal,
+    # keeps the setup slack above the floor and takes no clock pin over the slew ceiling
     set best ""
-    set best_worst $worst
+    set best_skew $family_skew
     foreach {node twin speed} $candidates {
       set inst [dict get $::trim_inst $node]
       set was [[$inst getMaster] getName]
@@ -894,18 +937,25 @@ proc trim_skew_vt {goal setup_floor {rounds 80}} {
       }
       trim_update $affected
       set new_skews [trim_skews]
-      set new_worst [trim_worst $new_skews]
-      set new_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
-      if {$new_worst < $best_worst - 0.2 && $new_setup >= $floor} {
+      set new_skew [lindex [dict get $new_skews $family] 0]
+      set kept 1
+      dict for {other figures} $new_skews {
+        if {$other ne $family && [lindex $figures 0] > max([lindex [dict get $skews $other] 0], $goal)} {
+          set kept 0
+        }
+      }
+      if {$kept && $new_skew < $best_skew - 0.2 && [expr {[sta::worst_slack_cmd max] * 1e12}] >= $floor
+          && !($speed == 0 && [clock_slew_over $inst])} {
         set best [list $node $twin $was $speed]
-        set best_worst $new_worst
+        set best_skew $new_skew
       }
       $inst swapMaster [[ord::get_db] findMaster $was]
       set ::trim_arrival [dict merge $::trim_arrival $saved]
     }
     if {$best eq ""} {
       puts "clock trim: round $round, no swap above $first_sink or $last_sink lowers $family"
-      break
+      dict set stalled $family 1
+      continue
     }
     lassign $best node twin was speed
     set inst [dict get $::trim_inst $node]
