@@ -152,10 +152,7 @@ $(TOP_BUILD)/eco_setup.odb: $(TOP_BUILD)/detail_route.spef $(TOP_FLOW_DIR)/trc_t
 $(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_setup.spef $(TOP_FLOW_DIR)/trc_top_eco.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_eco.tcl,eco_hold,TOP_ECO_STEP=hold)
 
-$(TOP_BUILD)/eco_shift.odb: $(TOP_BUILD)/eco_hold.spef $(TOP_SHIFT_SDC) $(TOP_FLOW_DIR)/trc_top_eco.tcl
-	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_eco.tcl,eco_shift,TOP_ECO_STEP=shift)
-
-$(TOP_BUILD)/eco_limits.odb: $(TOP_BUILD)/eco_shift.spef $(TOP_FLOW_DIR)/trc_top_eco.tcl $(TOP_FLOW_DIR)/trc_top_power.tcl
+$(TOP_BUILD)/eco_limits.odb: $(TOP_BUILD)/eco_hold.spef $(TOP_FLOW_DIR)/trc_top_eco.tcl $(TOP_FLOW_DIR)/trc_top_power.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_eco.tcl,eco_limits,TOP_ECO_STEP=limits)
 
 $(TOP_BUILD)/fill.odb: $(TOP_BUILD)/eco_limits.odb $(TOP_FLOW_DIR)/trc_top_fill.tcl

@@ -2,11 +2,6 @@
 
 set delay_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 12.0
-# Sign-off holds every clock pin to 60 ps of slew at TT, in both modes. The swaps below read the slow corner,
-# whose slews lie above the typical ones, so holding them to 60 ps there also holds them at TT. In run 17a
-# the leaf trim swapped clock_leaf_split1 (BUFx8, 18 fF of wire to two registers 48 um apart) to RVT, and
-# its far pin read 79.7 ps at TT.
-set clock_slew_ceiling 60.0
 
 # Refresh the parasitics after an edit: estimated from placement or the global route, or on the routed
 # database the extracted SPEF again, with the new nets estimated from placement
@@ -96,25 +91,14 @@ proc mean_arrival {iterms} {
   return [expr {$sum / [llength $iterms]}]
 }
 
-# Place a buffer on a pin's net ahead of the pin, and return the buffer. At an output pin, such as a clock
-# gate's GCLK, the buffer goes after the pin and takes every load of its net.
+# place a buffer on a pin's net ahead of the pin, and return the buffer
 proc delay_pin {iterm master name} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
-  if {[$iterm isOutputSignal]} {
-    set driven [$iterm getNet]
-    foreach load [$driven getITerms] {
-      if {$load ne $iterm} {
-        $load connect $net
-      }
-    }
-    [$inst findITerm A] connect $driven
-  } else {
-    [$inst findITerm A] connect [$iterm getNet]
-    $iterm connect $net
-  }
+  [$inst findITerm A] connect [$iterm getNet]
+  $iterm connect $net
   [$inst findITerm Y] connect $net
   $inst setLocation {*}[pin_location $iterm]
   $inst setPlacementStatus PLACED
@@ -135,10 +119,7 @@ proc add_buffer {name master input_net x y} {
 }
 
 # List the branches of the tree as {name entry_pin sinks}: the registers below each buffer on the root,
-# and the registers behind each clock gate. A branch's delay is added at its entry pin. A gated branch is
-# entered at the gate's output, so that its delay buffers switch only while the gate is open: ahead of the
-# gates, 105 delay buffers switched with the clock in every cycle in run 15b and drew 0.31 mW, while the
-# gated clocks run about 1% of the cycles in the workload.
+# and the registers behind each clock gate. A branch's delay is added at its entry pin.
 proc register_branches {root_net} {
   set branches {}
   foreach iterm [$root_net getITerms] {
@@ -154,7 +135,7 @@ proc register_branches {root_net} {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       set registers [registers_below [[$inst findITerm GCLK] getNet]]
       if {[llength $registers]} {
-        lappend branches [list [$inst getName] [$inst findITerm GCLK] $registers]
+        lappend branches [list [$inst getName] [$inst findITerm CLK] $registers]
       }
     }
   }
@@ -329,7 +310,7 @@ proc split_mixed_leaves {leaf_buffer} {
 }
 
 # List the leaves as {net entry_pin sinks}: each clock net that drives registers or SRAMs, entered at its
-# driver's input, or at a clock gate's output
+# driver's input
 proc clock_leaves {} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -353,7 +334,7 @@ proc clock_leaves {} {
     if {[string match BUF* $master_name]} {
       set entry [[$driver getInst] findITerm A]
     } elseif {[string match ICG* $master_name]} {
-      set entry $driver
+      set entry [[$driver getInst] findITerm CLK]
     } else {
       error "clock leaf [$net getName] is driven by $master_name"
     }
@@ -408,97 +389,23 @@ proc balance_leaves {target parasitics {percentile 0.9}} {
     [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target $upsized]
   report_late_leaves $leaves $means $target
   for {set round 1} {$round <= 12} {incr round} {
-    set late {}
+    set behind 0
     foreach leaf $leaves mean $means {
       if {$target - $mean > $balance_tolerance} {
-        lappend late [lindex $leaf 0]
+        delay_pin [lindex $leaf 1] $delay_buffer $::balance_prefix$::balance_index
+        incr ::balance_index
+        incr behind
       }
     }
-    set behind [llength $late]
     if {!$behind} {
       break
     }
-    set entries [shared_entries $leaves $late]
-    foreach entry $entries {
-      delay_pin $entry $delay_buffer $::balance_prefix$::balance_index
-      incr ::balance_index
-    }
-    puts [format "clock: leaf round %d, %d leaves behind, delayed at %d pins" $round $behind [llength $entries]]
     refresh_parasitics $parasitics
     set means [lmap leaf $leaves {mean_arrival [lindex $leaf 2]}]
     puts [format "clock: leaf round %d, %d delayed, leaves now %.1f to %.1f ps against %.1f ps" $round $behind \
       [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target]
   }
   return $target
-}
-
-# Find the pins at which to delay the late leaves: for each, the pin highest up its tree whose every leaf
-# below is late. Climbing stops at a clock gate's output, so that a delay there switches only while the gate
-# is open, and below the root net. In run 15b one buffer a leaf put 350 buffers on 464 leaves, 268 of them on
-# leaves of the gated subtrees, below their gates.
-proc shared_entries {leaves late} {
-  set late_set [dict create]
-  foreach name $late {
-    dict set late_set $name 1
-  }
-  # every leaf below each entry pin, found by climbing from each leaf's entry to the root
-  set below [dict create]
-  set climbs [dict create]
-  foreach leaf $leaves {
-    set name [lindex $leaf 0]
-    set entry [lindex $leaf 1]
-    # the chain to choose from ends at a gate's output; the climb goes on through the gate, so that a pin
-    # above a gate counts the gate's leaves too
-    set chain {}
-    set gated 0
-    while {1} {
-      if {!$gated} {
-        lappend chain $entry
-      }
-      dict lappend below [entry_key $entry] $name
-      if {[$entry isOutputSignal]} {
-        set gated 1
-        set entry [[$entry getInst] findITerm CLK]
-        dict lappend below [entry_key $entry] $name
-      }
-      set driver [[$entry getNet] getFirstOutput]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set master_name [[[$driver getInst] getMaster] getName]
-      if {[string match BUF* $master_name]} {
-        set entry [[$driver getInst] findITerm A]
-      } elseif {[string match ICG* $master_name]} {
-        set entry $driver
-      } else {
-        break
-      }
-    }
-    dict set climbs $name $chain
-  }
-  set entries [dict create]
-  foreach name $late {
-    set chosen [lindex [dict get $climbs $name] 0]
-    foreach entry [dict get $climbs $name] {
-      set all_late 1
-      foreach other [dict get $below [entry_key $entry]] {
-        if {![dict exists $late_set $other]} {
-          set all_late 0
-          break
-        }
-      }
-      if {!$all_late} {
-        break
-      }
-      set chosen $entry
-    }
-    dict set entries [entry_key $chosen] $chosen
-  }
-  return [dict values $entries]
-}
-
-proc entry_key {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 # list the top's register clock pins on the tree's leaves, SRAMs left out
@@ -547,25 +454,6 @@ proc leaf_chain {entry} {
   return $chain
 }
 
-# Whether a clock buffer's output drives a pin over the clock slew ceiling in this session
-proc clock_slew_over {inst} {
-  sta::find_timing
-  set output [$inst getFirstOutput]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    return 0
-  }
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {[get_property $pin slew_max] > $::clock_slew_ceiling} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Bring early leaves toward the target by swapping the buffers that clock them alone from LVT to RVT, one a
 # round. The footprint stays, so the routing stands: new buffers on the routed top made the router stop on
 # pins beside them (DRT-1231).
@@ -579,25 +467,18 @@ proc trim_leaves_vt {target parasitics {percentile 0.95}} {
   puts [format "clock: %d leaves, %.1f to %.1f ps, target %.1f ps" [llength $leaves] \
     [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target]
   set swapped 0
-  set held 0
   for {set round 1} {$round <= 6} {incr round} {
     set changed 0
     foreach leaf $leaves mean $means {
       if {$target - $mean <= 4.0} {
         continue
       }
-      set chain [leaf_chain [lindex $leaf 1]]
-      foreach inst $chain {
+      foreach inst [leaf_chain [lindex $leaf 1]] {
         set name [[$inst getMaster] getName]
         if {[string match *_ASAP7_75t_L $name]} {
           set slower [[ord::get_db] findMaster [string range $name 0 end-1]R]
           if {$slower ne "NULL"} {
             $inst swapMaster $slower
-            if {[clock_slew_over $inst] || [clock_slew_over [lindex $chain 0]]} {
-              $inst swapMaster [[ord::get_db] findMaster $name]
-              incr held
-              continue
-            }
             incr changed
             break
           }
@@ -612,7 +493,6 @@ proc trim_leaves_vt {target parasitics {percentile 0.95}} {
     puts [format "clock: Vt round %d, %d buffers to RVT, leaves now %.1f to %.1f ps against %.1f ps" $round \
       $changed [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target]
   }
-  puts "clock: $held swaps to RVT taken back, since a clock pin would read over $::clock_slew_ceiling ps of slew"
   return $swapped
 }
 
@@ -857,11 +737,10 @@ proc trim_movable {node speed} {
   return 1
 }
 
-# Trim each family's skew toward a goal (ps, estimated) by Vt swaps, one a round, the worst family first:
-# try each swap above its earliest sink (LVT to RVT) and its latest (RVT to LVT), keep the one that lowers
-# that family's skew most without raising another family above its skew or the goal, without lowering the
-# setup slack below the floor (ps) and without a clock pin over the slew ceiling, and go on to the next
-# family when none helps. The footprint stays, so the routing stands.
+# Trim the worst family's skew toward a goal (ps, estimated) by Vt swaps, one a round: try each swap above
+# its earliest sink (LVT to RVT) and its latest (RVT to LVT), keep the one that lowers the worst family's
+# skew most without lowering the setup slack below the floor (ps), and stop when none helps. The footprint
+# stays, so the routing stands.
 proc trim_skew_vt {goal setup_floor {rounds 80}} {
   set ::trim_parent {}
   set ::trim_children {}
@@ -893,21 +772,13 @@ proc trim_skew_vt {goal setup_floor {rounds 80}} {
     [dict size $::trim_parent] [dict size $::trim_sink_kind] [trim_format $skews] $setup $floor]
   set tried {}
   set swaps 0
-  # Families that no swap lowers any further. In run 17a the trim stopped when clk_core stalled at 97.2 ps and
-  # never reached clk_q, whose earliest and latest registers (93.6 ps) sat on two leaves under one gate.
-  set stalled {}
-  for {set round 1} {$round <= $rounds} {incr round} {
-    # the worst family above the goal that has not stalled, and its earliest and latest sinks
+  for {set round 1} {$round <= $rounds && $worst > $goal} {incr round} {
+    # the worst family's earliest and latest sinks, and the swaps above them
     set family ""
-    set family_skew $goal
     dict for {name figures} $skews {
-      if {![dict exists $stalled $name] && [lindex $figures 0] > $family_skew} {
+      if {[lindex $figures 0] == $worst} {
         set family $name
-        set family_skew [lindex $figures 0]
       }
-    }
-    if {$family eq ""} {
-      break
     }
     lassign [dict get $skews $family] -> -> first_sink -> last_sink
     set candidates {}
@@ -921,10 +792,8 @@ proc trim_skew_vt {goal setup_floor {rounds 80}} {
         lappend candidates $node $twin $speed
       }
     }
-    # keep the swap that lowers the family's skew most, raises no other family above its skew or the goal,
-    # keeps the setup slack above the floor and takes no clock pin over the slew ceiling
     set best ""
-    set best_skew $family_skew
+    set best_worst $worst
     foreach {node twin speed} $candidates {
       set inst [dict get $::trim_inst $node]
       set was [[$inst getMaster] getName]
@@ -937,25 +806,18 @@ proc trim_skew_vt {goal setup_floor {rounds 80}} {
       }
       trim_update $affected
       set new_skews [trim_skews]
-      set new_skew [lindex [dict get $new_skews $family] 0]
-      set kept 1
-      dict for {other figures} $new_skews {
-        if {$other ne $family && [lindex $figures 0] > max([lindex [dict get $skews $other] 0], $goal)} {
-          set kept 0
-        }
-      }
-      if {$kept && $new_skew < $best_skew - 0.2 && [expr {[sta::worst_slack_cmd max] * 1e12}] >= $floor
-          && !($speed == 0 && [clock_slew_over $inst])} {
+      set new_worst [trim_worst $new_skews]
+      set new_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+      if {$new_worst < $best_worst - 0.2 && $new_setup >= $floor} {
         set best [list $node $twin $was $speed]
-        set best_skew $new_skew
+        set best_worst $new_worst
       }
       $inst swapMaster [[ord::get_db] findMaster $was]
       set ::trim_arrival [dict merge $::trim_arrival $saved]
     }
     if {$best eq ""} {
       puts "clock trim: round $round, no swap above $first_sink or $last_sink lowers $family"
-      dict set stalled $family 1
-      continue
+      break
     }
     lassign $best node twin was speed
     set inst [dict get $::trim_inst $node]

@@ -1,14 +1,10 @@
 # trc_top timing ECO on the routed database
 
-# Setup is repaired at the slow corner and hold at the fast corner, each in a session of its own, and hold
-# in scan shift mode in one more. Shift hold was otherwise repaired only at global route, with a margin of
-# 14.7 ps from the scan inputs of run 14: in run 17a sign-off read the path from s_axil_araddr[5] into the
-# register port 19.6 ps lower than global route had, at -4.8 ps.
+# Setup is repaired at the slow corner and hold at the fast corner, each in a session of its own
 set step $::env(TOP_ECO_STEP)
-set steps {setup {SS detail_route eco_setup} hold {FF eco_setup eco_hold} shift {FF eco_hold eco_shift}
-  limits {SS eco_shift eco_limits}}
+set steps {setup {SS detail_route eco_setup} hold {FF eco_setup eco_hold} limits {SS eco_hold eco_limits}}
 if {![dict exists $steps $step]} {
-  error "set TOP_ECO_STEP to setup, hold, shift or limits"
+  error "set TOP_ECO_STEP to setup, hold or limits"
 }
 lassign [dict get $steps $step] lib_corner input output
 source [file join [file dirname [info script]] trc_top_setup.tcl]
@@ -103,15 +99,7 @@ read_db $top_build/$input.odb
 set eco_spef $top_build/$input.spef
 set parasitics_file $eco_spef
 set ::clock_tree_built 1
-if {$step eq "shift"} {
-  set mode_sdc $::env(TOP_SHIFT_SDC)
-}
 source [file join [file dirname [info script]] trc_top_constrain.tcl]
-if {$step eq "shift"} {
-  # Free test_mode again, as at global route: OpenSTA passes no edge through a clock gate whose test enable
-  # is held at 1, and the registers behind the gates would go untimed
-  unset_case_analysis [get_ports test_mode]
-}
 set_thread_count $::env(NUM_CORES)
 puts "eco: $input at $lib_corner on its own extraction, as sign-off reads it"
 report_worst_slack -max
@@ -154,7 +142,7 @@ if {$step eq "setup"} {
   # the stage with GRT-0703 (no segment at a pin) in the release run of d0238d6.
   repair_timing -setup -setup_margin 20 -skip_buffer_removal
   mend_limit_pins
-} elseif {$step in {hold shift}} {
+} elseif {$step eq "hold"} {
   repair_timing -hold -hold_margin 5
 } else {
   # The slew and capacitance limits bind at SS, after the hold repair at FF has added its buffers
