@@ -313,3 +313,110 @@ The fixes that these justify, all after the detailed route:
 
 None of them acts on the top's ``clk_core`` spread before the trim, which
 set run 17a's 97.2 ps; release 1.1's column asks for at most 90.5 ps.
+
+Run 18: attempt 2 with those fixes
+----------------------------------
+
+The three fixes (commit ``d321712``) act only after the detailed route, and
+run 17a's stages up to it ran from committed files at 12 threads, so run 18
+started from run 17a's ``detail_route.odb`` and its extraction and ran the
+ECOs (setup, hold, shift, limits), the fill, the clock trim and the final
+stage at 12 threads; then the same part of sign-off, the flat clock reports
+and ``scripts/top_hold_buffers.tcl``. The flat clock reports stopped at the
+skew failure at SS, so the cross-ratio reports and flat timing of run 18
+were not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - final database
+     - release 1.1 (run 16)
+     - run 17a
+     - run 18
+   * - top's own power (mW) / clock power (mW)
+     - 6.625 / 2.457
+     - 6.285 / 2.189
+     - 6.291 / 2.192
+   * - cell area (um2) / hold buffers
+     - 3,736.7 / 1,042
+     - 3,686.7 / 823
+     - 3,688.7 / 850
+   * - setup at SS (ps)
+     - +19.5
+     - +12.4
+     - +12.3
+   * - hold at FF (ps)
+     - +5.0
+     - -4.8 (shift)
+     - +4.7 (shift), +5.0 (functional)
+   * - clock pin slew at TT (limit 60 ps)
+     - pass
+     - 79.7 ps at ``u_readback_control/taken``
+     - 72.6 ps at ``u_readback_control/taken``
+   * - flat skew at SS (ps, limit 100)
+     - 90.5 / 82.2 / 81.9
+     - 97.2 / 91.7 / 93.6
+     - **104.6** / 88.5 / 89.8
+   * - flat skew at FF (ps)
+     - 65.6 / 47.9 / 51.1
+     - 68.6 / 53.1 / 67.7
+     - 71.6 / 50.1 / 63.7
+
+What each fix did:
+
+- The shift-mode hold step read -4.3 ps on its extraction and inserted 26
+  hold buffers; sign-off's shift hold at FF is +4.7 ps, and the functional
+  +5.0 ps.
+- ``clock_leaf_split1`` stayed LVT (18 swaps to RVT were taken back), and
+  ``u_readback_control/taken`` still reads 72.6 ps at TT: its buffer's output
+  slew is 24.6 ps, and the far pin's 17.6 fF of routed wire (run 16: 13.6 fF
+  on the same placement, 37.2 ps) gives the rest. The route is the cause;
+  no stage repairs clock wires on the extraction.
+- The clock trim went on to ``clk_q`` (``clkbuf_leaf_22_clk_q`` to SLVT, 98.3
+  to 89.1 ps estimated) and ``clk_h`` (91.7 to 88.5 ps), but ``clk_core``
+  stalled at 103.9 ps estimated: the swap of ``clock_spine`` to RVT, which
+  had taken run 17a's ``clk_core`` from 103.8 to 97.3 ps, is now held back,
+  because the slew rule reads every load of the buffer's net, and
+  ``clock_spine``'s two loads (the spine buffers' inputs) read 65.9 and
+  70.0 ps at SS with LVT already (72.5 and 76.4 ps with RVT). Sign-off's 60
+  ps applies to the registers' and SRAMs' clock pins, so the rule is
+  stricter there than it needs to be. With that swap, run 17a still ended
+  at 97.2 ps.
+
+Decision
+~~~~~~~~
+
+Release 1.1's column asks for flat skew at SS of at most 90.5 ps in each
+clock, setup of at least +19.5 ps and hold of at least +5.0 ps. Run 18 misses
+all three (104.6 ps, +12.3 ps and +4.7 ps) and still fails sign-off's clock
+slew. Before the trim, attempt 2's ``clk_core`` estimate reads 110.5 ps
+(release 1.1: 97.7 ps) and its setup -10.9 ps (+19.6 ps): the top's own
+``clk_core`` registers spread wider after routing, and no fix above acts on
+that. A second run with the slew rule held to sink pins would at best bring
+back run 17a's 97.2 ps. So no second run was made: ``flow/trc_top_clock.tcl``
+is release 1.1's again, and so are the ECO steps (commit ``12d3ae8``). The
+fixes of run 18 stay in the history at ``d321712``. The ECO's mend of
+drivers over their limits stays: on release 1.1's tree it took the same
+action as release 1.1's code (a buffer halfway to ``place8088/A``), and the
+final database of run 19 equals run 16's (below).
+
+Weaknesses found here and left open in release 1.1's flow:
+
+- Shift-mode hold is repaired at global route only, with a margin of 14.7
+  ps; nothing repairs it on the extraction. Release 1.1 passes with +5.0
+  ps (an SRAM input); run 17a's tree showed a path that global route read at
+  14.7 ps or more end at -4.8 ps.
+- The leaf trim and the clock trim swap clock buffers to a slower Vt without
+  reading the clock pins' slew, and no stage repairs clock wires on the
+  extraction; release 1.1's clock pins pass at TT.
+
+Run 19: release 1.1's tree with the ECO's mend
+----------------------------------------------
+
+The flow of commit ``535be24`` (whose tree equals ``12d3ae8``'s) from run 16's
+detailed route, at 12 threads: the setup, hold and limits ECOs, the fill,
+the clock trim and the final stage, then the top's full ``signoff run``. The
+setup ECO put the same buffer halfway to ``place8088/A``; each stage's
+extraction equals run 16's but for its date line, and so do the final DEF
+(but for its date) and netlist. The top's sign-off: SIGNOFF PASS, 29 checks
+(``lock`` not applicable in that folder).
