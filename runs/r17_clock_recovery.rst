@@ -416,7 +416,7 @@ Run 19: release 1.1's tree with the ECO's mend
 The flow of commit ``535be24`` (whose tree equals ``12d3ae8``'s) from run 16's
 detailed route, at 12 threads: the setup, hold and limits ECOs, the fill,
 the clock trim and the final stage, then the top's full ``signoff run``. The
-setup ECO put the same buffer halfway to ``place8088/A``; each stage's
-extraction equals run 16's but for its date line, and so do the final DEF
-(but for its date) and netlist. The top's sign-off: SIGNOFF PASS, 29 checks
+setup ECO put the same buffer halfway to ``place8088/A``; the extractions
+of the setup ECO, the hold ECO and the fill equal run 16's but for their date
+line, and so do the final DEF (but for its date) and the final netlist. The top's sign-off: SIGNOFF PASS, 29 checks
 (``lock`` not applicable in that folder).
