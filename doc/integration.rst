@@ -22,7 +22,12 @@ partition equal and keep run 11's floorplan, pins and grid at the top; run
 16's top is mapped for area, with RVT flops and its scan chains in the order
 of the clock tree. In runs 14 and 16 both levels pass their sign-off runs and
 every one of the project's own checks across them (``runs/r14_release.rst``,
-``runs/r16_release.rst``).
+``runs/r16_release.rst``). Release 1.2 (run 20, ``runs/r20_release.rst``) has
+release 1.1's flow but for one mend in the top's routing ECO, and its own
+routing: its top passes the same checks with setup +17.6 ps at SS, hold
++6.0 ps at FF, flat skew 90.7 / 81.5 / 81.0 ps at SS and a cross-ratio of
+86.1 ps. Its other layout figures are in that record; those below name the
+run that gave them.
 
 Hand-off views
 --------------

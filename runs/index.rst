@@ -240,3 +240,36 @@ changed a decision has a record in this folder.
      - 24,715 cells at global route, 1,533 hold buffers
      - 3,654.3 um2 of cells, 6.38 mW estimated
      - :doc:`r17_clock_recovery`
+   * - 18
+     - trc_top
+     - final database from 17a's detailed route with the fixes of 17a's failures (shift hold ECO, slew rule in the Vt trims, trim of every clock): part of sign-off FAILS (one clock pin's slew 72.6 ps at TT), flat skew 104.6 ps at SS; not taken
+     - +12.3 (top)
+     - 0
+     - +4.7 (FF, shift)
+     - 0
+     - not run
+     - 850 hold buffers
+     - 3,688.7 um2 of cells, own power 6.291 mW
+     - :doc:`r17_clock_recovery`
+   * - 19
+     - trc_top
+     - ECOs to sign-off from run 16's detailed route with release 1.2's flow: final database equal to run 16's; SIGNOFF PASS
+     - +19.5 (top)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 24,593 placed
+     - 3,736.7 um2 of cells
+     - :doc:`r17_clock_recovery`
+   * - 20
+     - both
+     - release run of 1.2 (make signoff from a fresh clone): SIGNOFF PASS at both levels, every own check passing
+     - +17.6 (top), +11.9 (flat), +136.8 (partition)
+     - 0
+     - +6.0 (FF, top and flat)
+     - 0
+     - 0
+     - 20,274 at synthesis, 24,596 placed
+     - 3,737.1 um2 of cells, own power 6.623 mW
+     - :doc:`r20_release`
