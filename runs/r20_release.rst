@@ -26,6 +26,18 @@ which was cut beside ``main`` so that the release run could start while run
 18 was still running; ``main`` first carries run 18's flow (``d321712``),
 then returns to this tree.
 
+After ``make signoff``, in the same checkout:
+
+- ``signoff run signoff/trc_channel.toml --record``: SIGNOFF PASS, 28 checks;
+  it wrote the same partition figures as before.
+- ``signoff run signoff/trc_top.toml --record``: SIGNOFF PASS, 29 checks; it
+  wrote run 20's top figures to ``runs/signoff.csv`` (committed with this
+  record: cell area 3,737.09 um2, hold 5.983 ps, setup 17.582 ps, power_mw
+  127.084, wire 445,891 um).
+
+Excerpts: ``runs/r20_signoff.txt`` (every verdict line of each run) and
+``runs/r20_flat_excerpt.txt`` (flat reports).
+
 Sign-off and own checks in ``make signoff``
 -------------------------------------------
 

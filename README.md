@@ -146,9 +146,9 @@ Closed:
   halfway along the wire to such a pin or upsize its driver; in run 16 the
   setup ECO mended that pin and `eco_limits` found none
   ([runs/r15_recovery.rst](runs/r15_recovery.rst)).
-- The record (`runs/signoff.csv`) holds release 1.1's figures, from run 16's
-  `--record` runs; before the release run it held run 15b's, so that the
-  release run's `record` check compared the clean rebuild with them.
+- The record (`runs/signoff.csv`) holds release 1.2's figures, from run 20's
+  `--record` runs; during run 20 it held release 1.1's, and its `record`
+  checks compared the clean rebuild with them.
 - CI (`.ci/run`, which calls `make ci`) passed in a fresh clone with an empty
   HOME at commit `c23728a` (release 1.2's flow), in 1,063 s on 3 cores;
   later commits change the run records, the README and the picture.
