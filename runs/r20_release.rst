@@ -35,6 +35,11 @@ After ``make signoff``, in the same checkout:
   record: cell area 3,737.09 um2, hold 5.983 ps, setup 17.582 ps, power_mw
   127.084, wire 445,891 um).
 
+- ``signoff run signoff/trc_channel.toml --release``: SIGNOFF PASS, 29
+  checks, ``lock`` and ``record`` passing.
+- ``signoff run signoff/trc_top.toml --release``: SIGNOFF PASS, 30 checks,
+  ``lock`` and ``record`` passing.
+
 Excerpts: ``runs/r20_signoff.txt`` (every verdict line of each run) and
 ``runs/r20_flat_excerpt.txt`` (flat reports).
 

@@ -49,8 +49,10 @@ Release 1.2, which settles what `main` builds after release 1.1, is
 signoff` from a fresh clone with an empty `build/` of commit `535be24`,
 whose tree is the same as `12d3ae8`'s, in one go, exit 0 after 4 h 26 min)
 ended both levels' full `signoff run` in **SIGNOFF PASS** (partition 29
-checks, top 30 checks, `lock` and `record` passing at both), and every one of
-the project's own checks passed ([runs/r20_release.rst](runs/r20_release.rst)).
+checks, top 30 checks, `lock` and `record` passing at both), every one of
+the project's own checks passed, and `signoff run --record` and then
+`--release` of each level ended in SIGNOFF PASS (partition 29 checks, top 30
+checks at `--release`; [runs/r20_release.rst](runs/r20_release.rst)).
 Release 1.2 has release 1.1's clock tree and ECO steps: attempt 2 at the
 top's power and area (gated branches delayed after their gate, leaf delays
 shared up the tree) failed sign-off on its final database (run 17a), and
@@ -115,8 +117,8 @@ Closed:
   has an argument in [doc/verification.rst](doc/verification.rst).
 - Release 1.0 (run 14), release 1.1 (run 16) and release 1.2 (run 20), both
   levels from synthesis to GDS in one `make signoff`, each signed off by the
-  `signoff` command, with every own check passing; `--record` and
-  `--release` passed at both levels for releases 1.0 and 1.1.
+  `signoff` command, with every own check passing, and `--record` and
+  `--release` passing at both levels.
 - What `main` builds: attempt 2's clock tree, which failed sign-off on run
   17a's final database, was listed in `signoff/pending` with each failure,
   diagnosed from that database, tried once more with the fixes that the
