@@ -91,25 +91,14 @@ proc mean_arrival {iterms} {
   return [expr {$sum / [llength $iterms]}]
 }
 
-# Place a buffer on a pin's net ahead of the pin, and return the buffer. At an output pin, such as a clock
-# gate's GCLK, the buffer goes after the pin and takes every load of its net.
+# place a buffer on a pin's net ahead of the pin, and return the buffer
 proc delay_pin {iterm master name} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
-  if {[$iterm isOutputSignal]} {
-    set driven [$iterm getNet]
-    foreach load [$driven getITerms] {
-      if {$load ne $iterm} {
-        $load connect $net
-      }
-    }
-    [$inst findITerm A] connect $driven
-  } else {
-    [$inst findITerm A] connect [$iterm getNet]
-    $iterm connect $net
-  }
+  [$inst findITerm A] connect [$iterm getNet]
+  $iterm connect $net
   [$inst findITerm Y] connect $net
   $inst setLocation {*}[pin_location $iterm]
   $inst setPlacementStatus PLACED
@@ -130,10 +119,7 @@ proc add_buffer {name master input_net x y} {
 }
 
 # List the branches of the tree as {name entry_pin sinks}: the registers below each buffer on the root,
-# and the registers behind each clock gate. A branch's delay is added at its entry pin. A gated branch is
-# entered at the gate's output, so that its delay buffers switch only while the gate is open: ahead of the
-# gates, 105 delay buffers switched with the clock in every cycle in run 15b and drew 0.31 mW, while the
-# gated clocks run about 1% of the cycles in the workload.
+# and the registers behind each clock gate. A branch's delay is added at its entry pin.
 proc register_branches {root_net} {
   set branches {}
   foreach iterm [$root_net getITerms] {
@@ -149,7 +135,7 @@ proc register_branches {root_net} {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       set registers [registers_below [[$inst findITerm GCLK] getNet]]
       if {[llength $registers]} {
-        lappend branches [list [$inst getName] [$inst findITerm GCLK] $registers]
+        lappend branches [list [$inst getName] [$inst findITerm CLK] $registers]
       }
     }
   }
@@ -324,7 +310,7 @@ proc split_mixed_leaves {leaf_buffer} {
 }
 
 # List the leaves as {net entry_pin sinks}: each clock net that drives registers or SRAMs, entered at its
-# driver's input, or at a clock gate's output
+# driver's input
 proc clock_leaves {} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -348,7 +334,7 @@ proc clock_leaves {} {
     if {[string match BUF* $master_name]} {
       set entry [[$driver getInst] findITerm A]
     } elseif {[string match ICG* $master_name]} {
-      set entry $driver
+      set entry [[$driver getInst] findITerm CLK]
     } else {
       error "clock leaf [$net getName] is driven by $master_name"
     }
@@ -403,97 +389,23 @@ proc balance_leaves {target parasitics {percentile 0.9}} {
     [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target $upsized]
   report_late_leaves $leaves $means $target
   for {set round 1} {$round <= 12} {incr round} {
-    set late {}
+    set behind 0
     foreach leaf $leaves mean $means {
       if {$target - $mean > $balance_tolerance} {
-        lappend late [lindex $leaf 0]
+        delay_pin [lindex $leaf 1] $delay_buffer $::balance_prefix$::balance_index
+        incr ::balance_index
+        incr behind
       }
     }
-    set behind [llength $late]
     if {!$behind} {
       break
     }
-    set entries [shared_entries $leaves $late]
-    foreach entry $entries {
-      delay_pin $entry $delay_buffer $::balance_prefix$::balance_index
-      incr ::balance_index
-    }
-    puts [format "clock: leaf round %d, %d leaves behind, delayed at %d pins" $round $behind [llength $entries]]
     refresh_parasitics $parasitics
     set means [lmap leaf $leaves {mean_arrival [lindex $leaf 2]}]
     puts [format "clock: leaf round %d, %d delayed, leaves now %.1f to %.1f ps against %.1f ps" $round $behind \
       [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target]
   }
   return $target
-}
-
-# Find the pins at which to delay the late leaves: for each, the pin highest up its tree whose every leaf
-# below is late. Climbing stops at a clock gate's output, so that a delay there switches only while the gate
-# is open, and below the root net. In run 15b one buffer a leaf put 350 buffers on 464 leaves, 268 of them on
-# leaves of the gated subtrees, below their gates.
-proc shared_entries {leaves late} {
-  set late_set [dict create]
-  foreach name $late {
-    dict set late_set $name 1
-  }
-  # every leaf below each entry pin, found by climbing from each leaf's entry to the root
-  set below [dict create]
-  set climbs [dict create]
-  foreach leaf $leaves {
-    set name [lindex $leaf 0]
-    set entry [lindex $leaf 1]
-    # the chain to choose from ends at a gate's output; the climb goes on through the gate, so that a pin
-    # above a gate counts the gate's leaves too
-    set chain {}
-    set gated 0
-    while {1} {
-      if {!$gated} {
-        lappend chain $entry
-      }
-      dict lappend below [entry_key $entry] $name
-      if {[$entry isOutputSignal]} {
-        set gated 1
-        set entry [[$entry getInst] findITerm CLK]
-        dict lappend below [entry_key $entry] $name
-      }
-      set driver [[$entry getNet] getFirstOutput]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set master_name [[[$driver getInst] getMaster] getName]
-      if {[string match BUF* $master_name]} {
-        set entry [[$driver getInst] findITerm A]
-      } elseif {[string match ICG* $master_name]} {
-        set entry $driver
-      } else {
-        break
-      }
-    }
-    dict set climbs $name $chain
-  }
-  set entries [dict create]
-  foreach name $late {
-    set chosen [lindex [dict get $climbs $name] 0]
-    foreach entry [dict get $climbs $name] {
-      set all_late 1
-      foreach other [dict get $below [entry_key $entry]] {
-        if {![dict exists $late_set $other]} {
-          set all_late 0
-          break
-        }
-      }
-      if {!$all_late} {
-        break
-      }
-      set chosen $entry
-    }
-    dict set entries [entry_key $chosen] $chosen
-  }
-  return [dict values $entries]
-}
-
-proc entry_key {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 # list the top's register clock pins on the tree's leaves, SRAMs left out
