@@ -61,8 +61,8 @@ setup and hold (run 18: flat skew 104.6 ps at SS against 100, setup +12.3
 ps, hold +4.7 ps, one clock pin at 72.6 ps of slew against 60;
 [runs/r17_clock_recovery.rst](runs/r17_clock_recovery.rst)). Release 1.2
 keeps the routing ECO's mend of drivers over their slew or capacitance
-limit, which on release 1.1's tree rebuilt run 16's final database exactly
-(run 19). Its figures are its own release run's: the flow does not repeat bit
+limit: with it, the ECOs on run 16's own detailed route rebuilt run 16's
+final database exactly (run 19). Its figures are its own release run's: the flow does not repeat bit
 for bit from a fresh clone (from the restitching of the top's scan chains on,
 the databases differ in their binary layout, and detailed routing differs).
 
