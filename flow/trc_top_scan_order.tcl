@@ -207,7 +207,12 @@ foreach chain {0 1 2} {
   puts "scan order: chain $chain ([lindex $chain_clocks $chain]) [llength $ordered] registers"
 }
 close $report
-puts "scan order: [remove_dead_buffers [lsort -unique $wire_buffers]] of [llength [lsort -unique $wire_buffers]] wire buffers left without loads removed"
+# The wire buffers in the order of their names: a handle's text holds a memory address, so an order taken
+# from handles changes from run to run, and with it the order in which cells and nets are destroyed and the
+# ids that later objects get (runs 16 and 20 parted at this stage)
+set buffer_names [lsort -unique [lmap inst $wire_buffers {$inst getName}]]
+set buffers [lmap name $buffer_names {$block findInst $name}]
+puts "scan order: [remove_dead_buffers $buffers] of [llength $buffers] wire buffers left without loads removed"
 
 # Check that every chain traces again from port to port with its length
 foreach chain {0 1 2} {
