@@ -14,7 +14,7 @@ include flow/trc_flat.mk
 # scripts that make calls find the flow scripts' platforms there too
 export FLOW_HOME
 
-.PHONY: help ci mutants-channel handoff-views handoff handoff-sdc model-test cases check-cases bench bench-top bench-channel mutants coverage \
+.PHONY: help ci floorplan-final mutants-channel handoff-views handoff handoff-sdc model-test cases check-cases bench bench-top bench-channel mutants coverage \
   coverage-top coverage-channel \
   early early-top fourstate scan-flush vt-share top-picture signoff power-breakdown top-hold-buffers
 
@@ -132,6 +132,11 @@ scan-flush: $(CHANNEL_BUILD)/9_final.odb $(TOP_BUILD)/final.odb
 	scripts/run_scan_flush.sh --build build/scan/final --netlist $(CHANNEL_BUILD)/9_final.odb \
 	  $(TOP_BUILD)/final.odb trc_top 15
 
+# floorplan, scan and spare checks of both levels' final databases
+floorplan-final: $(CHANNEL_BUILD)/9_final.odb $(TOP_BUILD)/final.odb
+	CHECK_PLACED_DB=$(CHANNEL_BUILD)/9_final.odb openroad -no_init -exit -threads $(CHANNEL_CORES) scripts/check_floorplan.tcl
+	$(MAKE) top-check TOP_CHECK_DB=$(TOP_BUILD)/final.odb
+
 # Vt share and utilization of both levels' final databases
 vt-share: $(CHANNEL_BUILD)/9_final.odb $(TOP_BUILD)/final.odb
 	set -o pipefail; CHECK_DB=$(CHANNEL_BUILD)/9_final.odb openroad -exit -no_init scripts/vt_share.tcl | grep vt_share
@@ -160,5 +165,6 @@ power-breakdown: $(CHANNEL_BUILD)/9_final.odb $(TOP_BUILD)/final.odb
 ci: model-test check-cases bench mutants coverage fourstate channel-ci early-top
 
 # every check on every level, from the sources
-signoff: model-test check-cases fourstate channel-signoff top-signoff flat-timing flat-clock-report scan-flush vt-share \
+signoff: model-test check-cases fourstate channel-signoff top-signoff flat-timing flat-clock-report scan-flush \
+  floorplan-final vt-share \
   top-bank-current top-hold-buffers power-breakdown handoff

@@ -268,6 +268,71 @@ evaluation request and response registers are held against the west edge at
 the height of the macro row for global placement. The die is about 376 x
 206 um.
 
+Spare cells
+-----------
+
+Both levels hold spare cells, so that a late fix in logic can be made in
+metal only and the base layers stand. They are planned from what a fix in
+control logic takes: an inverted or gated condition, one more term in an
+enable, a select, a compare or parity bit, a repeater and one more bit of
+state. One cluster holds, in one cell row:
+
+================ ===== ==========================================================
+cell             count use in a fix
+================ ===== ==========================================================
+NAND2x1, NOR2x1  2, 2  gate or combine conditions
+INVx1            2     invert a condition, or a select with the AO22x1
+AOI21x1, OAI21x1 1, 1  add a term to an enable
+AO22x1           1     a 2:1 mux with one of the inverters (the kit's library
+                       has no mux cell)
+XOR2x2           1     compare or parity bit
+BUFx2            1     repeat or delay a signal
+SDFHx1           1     a register of the level's own kind (LVT in the partition,
+                       RVT at the top), with scan
+TIELOx1          1     holds every spare input of the cluster low
+================ ===== ==========================================================
+
+The gates are RVT, which leak least. A cluster is 5.35 um wide and 1.443 um2,
+of which 1.399 um2 are spares. Every input of a cluster's spares, the flop's
+clock, data, scan input and scan enable included, is on its cluster's tie
+cell, and every output is open, so no spare joins a scan chain or a clock
+tree. The clusters cover the area where the level's logic lies, more densely
+over the control logic, so that no logic cell is farther than a planned
+radius from a cluster's centre:
+
+=================== ============================ ============================
+                    partition                    top
+=================== ============================ ============================
+clusters            55 (18 over the control      68 (13 over the control
+                    logic)                       logic)
+control logic       channel control, change      register port, readback
+                    coder, packer                control, decompressor
+spare area          79.4 um2, 2.0% of the        98.1 um2, 2.6% of the
+                    3,946.5 um2 of release 1.2   3,737.1 um2 of release 1.2
+radius              15 um (12 um at placement)   25 um (22 um at placement)
+=================== ============================ ============================
+
+The top needs more clusters than its area alone asks, because its logic lies
+in bands and between the macros over the whole die: on release 1.2's
+placement a greedy cover at 22 um took 68 clusters, and 60 clusters placed
+farthest first left a cell 24.5 um from the nearest one. The share stays
+between 1.5% and 3% of each level's standard-cell area.
+
+A flow stage after repair at global placement and before detailed placement
+(``flow/trc_spare_cells.tcl``) legalizes the logic, then chooses the
+clusters' centres on it: first those over the control logic, each at the
+control cell farthest from the centres so far; then a greedy cover of all
+logic, each centre at the 2 um bin whose disc of the placement radius holds
+the most logic not yet covered; then any left of the count farthest first.
+Each cluster takes free legal sites in the row nearest its centre, and its
+cells and tie net are set FIRM and dont_touch, so that detailed placement
+legalizes the logic around them and no repair, resizing, Vt swap, power
+recovery or buffer removal touches them. Every spare's name starts with
+``spare_`` (cluster ``NN``: ``spare_NN_<cell>_<k>``, its tie cell and net
+``spare_NN_tie``), so a fix finds them with ``get_cells spare_*``. The
+floorplan check of each level measures the count, the mix, the area share,
+the ties and the largest distance on the placed and the final database.
+
 Clock tree
 ----------
 

@@ -23,7 +23,7 @@ define channel_stage
 	@$(CHANNEL_OPENROAD) flow/trc_channel_$(1).tcl > $(CHANNEL_LOGS)/$(1).log 2>&1 || (tail -30 $(CHANNEL_LOGS)/$(1).log; exit 1)
 endef
 
-.PHONY: channel-synth channel-floorplan channel-global-place channel-place channel-report channel-check \
+.PHONY: channel-synth channel-floorplan channel-global-place channel-place channel-report channel-check channel-check-spares-bad \
   channel-check-global channel-early channel-ci channel-clean channel-cts channel-global-route channel-route \
   channel-gds channel-views channel-clock-report channel-signoff channel-all
 
@@ -74,36 +74,53 @@ $(CHANNEL_BUILD)/5_2_scan_stitch.odb: $(CHANNEL_BUILD)/5_1_global_place.odb flow
 	$(call channel_stage,scan_stitch)
 
 # repair and detailed placement
-channel-place: $(CHANNEL_BUILD)/5_4_detail_place.odb channel-report channel-check
+channel-place: $(CHANNEL_BUILD)/5_5_detail_place.odb channel-report channel-check
 
 $(CHANNEL_BUILD)/5_3_resize.odb: $(CHANNEL_BUILD)/5_2_scan_stitch.odb flow/trc_channel_resize.tcl
 	$(call channel_stage,resize)
 
-$(CHANNEL_BUILD)/5_4_detail_place.odb: $(CHANNEL_BUILD)/5_3_resize.odb flow/trc_channel_detail_place.tcl
+# spare cells in clusters over the logic, fixed and dont_touch (flow/trc_spare_cells.tcl)
+$(CHANNEL_BUILD)/5_4_spares.odb: $(CHANNEL_BUILD)/5_3_resize.odb flow/trc_channel_spares.tcl flow/trc_spare_cells.tcl
+	$(call channel_stage,spares)
+	@grep "^spares:" $(CHANNEL_LOGS)/spares.log
+
+$(CHANNEL_BUILD)/5_5_detail_place.odb: $(CHANNEL_BUILD)/5_4_spares.odb flow/trc_channel_detail_place.tcl
 	$(call channel_stage,detail_place)
 
 # reports and checks
-channel-report: $(CHANNEL_BUILD)/5_4_detail_place.odb
+channel-report: $(CHANNEL_BUILD)/5_5_detail_place.odb
 	$(call channel_stage,report)
-	@head -8 $(CHANNEL_BUILD)/reports/5_4_detail_place_timing.rpt
+	@head -8 $(CHANNEL_BUILD)/reports/5_5_detail_place_timing.rpt
 
-channel-check: $(CHANNEL_BUILD)/5_4_detail_place.odb
+channel-check: $(CHANNEL_BUILD)/5_5_detail_place.odb
 	$(CHANNEL_OPENROAD) scripts/check_floorplan.tcl
 
-channel-check-global: $(CHANNEL_BUILD)/5_2_scan_stitch.odb
-	CHECK_PLACED_DB=$(CHANNEL_BUILD)/5_2_scan_stitch.odb $(CHANNEL_OPENROAD) scripts/check_floorplan.tcl
+channel-check-global: $(CHANNEL_BUILD)/5_4_spares.odb
+	CHECK_PLACED_DB=$(CHANNEL_BUILD)/5_4_spares.odb $(CHANNEL_OPENROAD) scripts/check_floorplan.tcl
 
-channel-early: $(CHANNEL_BUILD)/5_4_detail_place.odb
-	signoff run signoff/trc_channel.toml --early $(CHANNEL_BUILD)/5_4_detail_place.odb --out $(CHANNEL_BUILD)/early
+channel-early: $(CHANNEL_BUILD)/5_5_detail_place.odb
+	signoff run signoff/trc_channel.toml --early $(CHANNEL_BUILD)/5_5_detail_place.odb --out $(CHANNEL_BUILD)/early
 
-# CI: through global placement, with the floorplan and scan check and the early sign-off on that database
-channel-ci: channel-check-global
-	signoff run signoff/trc_channel.toml --early $(CHANNEL_BUILD)/5_2_scan_stitch.odb --out $(CHANNEL_BUILD)/early_global
+# The spare check must reject a database whose spares are broken (tests/cases/spares/break_spares.tcl): its
+# three spare items (mix, ties and keeping, distance) fail there
+channel-check-spares-bad: $(CHANNEL_BUILD)/5_4_spares.odb
+	GOOD_DB=$< BAD_DB=$(CHANNEL_BUILD)/spares_bad.odb $(CHANNEL_OPENROAD) tests/cases/spares/break_spares.tcl \
+	  > $(CHANNEL_LOGS)/spares_bad.log 2>&1 || (tail -20 $(CHANNEL_LOGS)/spares_bad.log; exit 1)
+	CHECK_PLACED_DB=$(CHANNEL_BUILD)/spares_bad.odb $(CHANNEL_OPENROAD) scripts/check_floorplan.tcl \
+	  > $(CHANNEL_LOGS)/spares_bad_check.log 2>&1; test $$? -ne 0
+	@grep "^FAIL.*spare" $(CHANNEL_LOGS)/spares_bad_check.log
+	@test `grep -c "^FAIL.*spare" $(CHANNEL_LOGS)/spares_bad_check.log` -eq 3
+	@echo "spare check: the broken database fails as it must"
+
+# CI: through global placement, its repair and the spare cells, with the floorplan, scan and spare check, the
+# spare check's failure on a broken database and the early sign-off on that database
+channel-ci: channel-check-global channel-check-spares-bad
+	signoff run signoff/trc_channel.toml --early $(CHANNEL_BUILD)/5_4_spares.odb --out $(CHANNEL_BUILD)/early_global
 
 # clock tree, then setup and hold repair at the slow corner and hold repair at the fast one
 channel-cts: $(CHANNEL_BUILD)/6_3_cts_hold.odb
 
-$(CHANNEL_BUILD)/6_1_cts.odb: $(CHANNEL_BUILD)/5_4_detail_place.odb flow/trc_channel_cts.tcl
+$(CHANNEL_BUILD)/6_1_cts.odb: $(CHANNEL_BUILD)/5_5_detail_place.odb flow/trc_channel_cts.tcl
 	$(call channel_stage,cts)
 
 $(CHANNEL_BUILD)/6_2_cts_repair.odb: $(CHANNEL_BUILD)/6_1_cts.odb flow/trc_channel_cts_repair.tcl

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] trc_channel_setup.tcl]
 
-read_stage $build_dir/5_4_detail_place.odb
+read_stage $build_dir/5_5_detail_place.odb
 constrain_stage
 
 # Estimate clock wires on M5, where the trunks run. The platform's clock estimate is about three times too resistive.

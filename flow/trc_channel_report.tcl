@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] trc_channel_setup.tcl]
 
-set stage_db [expr {[info exists ::env(STAGE_DB)] ? $::env(STAGE_DB) : "$build_dir/5_4_detail_place.odb"}]
+set stage_db [expr {[info exists ::env(STAGE_DB)] ? $::env(STAGE_DB) : "$build_dir/5_5_detail_place.odb"}]
 read_stage $stage_db
 
 # time the functional mode as sign-off does, at the slow corner with placement wires

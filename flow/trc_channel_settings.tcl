@@ -40,6 +40,23 @@ set min_clock_layer M4
 set place_density 0.65
 set setup_margin 10
 
+# Spare cells (specification, section "Spare cells"): 55 clusters of 1.443 um2, 2.0% of the 3,946.5 um2 of
+# release 1.2's cells, 18 of them over the channel control, change coder and packer, the rest to cover every
+# logic cell within 12 um at placement (15 um planned); the scan flop is the level's own SDFHx1 in LVT, the
+# gates RVT
+set spare_prefix spare_
+set spare_masters {NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R AOI21x1_ASAP7_75t_R
+  BUFx2_ASAP7_75t_R XOR2x2_ASAP7_75t_R SDFHx1_ASAP7_75t_L AO22x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R
+  INVx1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R}
+set spare_tie_master TIELOx1_ASAP7_75t_R
+set spare_tie_pin L
+set spare_clusters 55
+set spare_control_clusters 18
+set spare_control_patterns {u_control/* u_change_coder/* u_packer/*}
+set spare_radius 15.0
+set spare_cover_radius 12.0
+set spare_share_range {0.015 0.030}
+
 # clock tree
 set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L

@@ -90,7 +90,13 @@ $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/global_place.odb $(TOP_FLOW_DIR)/trc_top_sca
 $(TOP_BUILD)/repair.odb: $(TOP_BUILD)/scan.odb $(TOP_FLOW_DIR)/trc_top_repair.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_repair.tcl,repair)
 
-$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/repair.odb $(TOP_FLOW_DIR)/trc_top_detail.tcl
+# spare cells in clusters over the logic, fixed and dont_touch (flow/trc_spare_cells.tcl)
+$(TOP_BUILD)/spares.odb: $(TOP_BUILD)/repair.odb $(TOP_FLOW_DIR)/trc_top_spares.tcl $(TOP_FLOW_DIR)/trc_top_spare_plan.tcl \
+  $(TOP_FLOW_DIR)/trc_spare_cells.tcl
+	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_spares.tcl,spares)
+	@grep "^spares:" $(TOP_BUILD)/logs/spares.log
+
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/spares.odb $(TOP_FLOW_DIR)/trc_top_detail.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_detail.tcl,detail)
 
 $(TOP_BUILD)/reports/placed_summary.txt: $(TOP_BUILD)/placed.odb $(TOP_FLOW_DIR)/trc_top_timing.tcl
@@ -262,6 +268,8 @@ top-early: $(TOP_BUILD)/placed.odb
 top-clean:
 	rm -rf $(TOP_BUILD)/orfs $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/*.odb $(TOP_BUILD)/synth.v
 
-# floorplan, pin, keep-out, size and scan targets on the placed database
-top-check: $(TOP_BUILD)/placed.odb
+# floorplan, pin, keep-out, size, scan and spare targets on the placed database, or on the one that
+# TOP_CHECK_DB names
+TOP_CHECK_DB ?= $(TOP_BUILD)/placed.odb
+top-check: $(TOP_CHECK_DB)
 	cd $(TOP_ROOT) && $(TOP_ENV) CHECK_DB=$< openroad -exit -no_init scripts/top_check_floorplan.tcl

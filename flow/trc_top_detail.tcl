@@ -1,7 +1,7 @@
 # trc_top detailed placement
 
 source [file join [file dirname [info script]] trc_top_setup.tcl]
-read_db $top_build/repair.odb
+read_db $top_build/spares.odb
 source [file join [file dirname [info script]] trc_top_constrain.tcl]
 set_thread_count $::env(NUM_CORES)
 

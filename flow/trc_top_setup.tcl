@@ -26,3 +26,6 @@ foreach tag $vt_tags {
 read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
 read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
 read_liberty [expr {$lib_corner eq "FF" ? $::env(CHANNEL_FAST_LIB) : $::env(CHANNEL_LIB)}]
+
+# the spare-cell plan
+source [file join [file dirname [info script]] trc_top_spare_plan.tcl]

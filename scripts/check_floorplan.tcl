@@ -4,7 +4,7 @@ set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS)
 source $settings
 set limits_file signoff/trc_channel.limits.toml
 set floorplan_db [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : "$build_dir/2_floorplan.odb"}]
-set placed_db [expr {[info exists ::env(CHECK_PLACED_DB)] ? $::env(CHECK_PLACED_DB) : "$build_dir/5_4_detail_place.odb"}]
+set placed_db [expr {[info exists ::env(CHECK_PLACED_DB)] ? $::env(CHECK_PLACED_DB) : "$build_dir/5_5_detail_place.odb"}]
 
 set failures 0
 proc fail {message} {
@@ -221,9 +221,13 @@ proc chain_of {iterm} {
 
 # Scan: every flop is a scan flop with its enable on scan_en, and lies on exactly one chain of its own clock
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[regexp {^SDF} $master_name]} {
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    # spare flops are counted apart: the spare check holds their pins on a tie
+    incr spare_flops [regexp {^SDF} $master_name]
+  } elseif {[regexp {^SDF} $master_name]} {
     lappend flops [$inst getName]
   } elseif {[regexp {^(DFF|DHL|DLL|ASYNC)} $master_name]} {
     fail "[$inst getName] is a $master_name, not a scan flop"
@@ -240,7 +244,7 @@ set unenabled [expr {[llength $flops] - [llength [lsort -unique $enabled]]}]
 if {$unenabled} {
   fail "$unenabled scan flops without scan_en"
 } else {
-  pass "[llength $flops] scan flops, every one on scan_en"
+  pass "[llength $flops] scan flops, every one on scan_en ($spare_flops spare flops apart)"
 }
 
 set visited [dict create]
@@ -290,6 +294,18 @@ if {$missing} {
   fail "$missing scan flops on no chain"
 } else {
   pass "every scan flop on a chain"
+}
+
+# Spare cells: count, mix, area share, ties and distance
+source [file join [file dirname [info script]] check_spares.tcl]
+foreach result [spare_check $spare_prefix $spare_masters $spare_tie_master $spare_tie_pin $spare_clusters \
+  $spare_radius $spare_share_range] {
+  lassign $result ok message
+  if {$ok} {
+    pass $message
+  } else {
+    fail $message
+  }
 }
 
 if {$failures} {

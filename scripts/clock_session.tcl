@@ -124,11 +124,26 @@ if {$clock_parasitics eq "global_route"} {
 # Read the functional constraints with the tree built, so that clocks are propagated
 set ::clock_tree_built 1
 silent [list read_sdc $func_sdc]
-set unclocked [captured {check_setup -verbose -no_clock}]
-if {[string trim $unclocked] ne ""} {
-  puts [string range $unclocked 0 3000]
+# The spare flops' clock pins, which sit on their cluster's tie by design (flow/trc_spare_cells.tcl), are
+# counted apart
+set unclocked {}
+set spare_clock_pins 0
+foreach line [split [captured {check_setup -verbose -no_clock}] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line]} {
+    continue
+  }
+  if {[regexp {^(.*/)?spare_\d+_sdfh_\d+/CLK$} $line]} {
+    incr spare_clock_pins
+  } else {
+    lappend unclocked $line
+  }
+}
+if {[llength $unclocked]} {
+  puts [string range [join $unclocked "\n"] 0 3000]
   stop "register clock pins without a clock"
 }
+puts "every register clock pin has a clock ($spare_clock_pins spare flops' tied clock pins apart)"
 report_worst_slack -max
 
 # find the early and late arrival (ps) of each clock's rising edge at a vertex

@@ -298,6 +298,9 @@ def plain_flop(master):
 
 def unit_namer(level_name):
     def unit_of(instance, kind):
+        # the spare cells of flow/trc_spare_cells.tcl, tied and open, form a unit of their own
+        if instance.startswith("spare_"):
+            return "spare cells"
         parts = instance.split("/")
         if len(parts) > 1 and UNIT_NAME.fullmatch(parts[0]):
             if parts[0] in NESTED_UNITS and len(parts) > 2 and re.fullmatch(r"u_\w+", parts[1]):

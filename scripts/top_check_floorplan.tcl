@@ -231,14 +231,21 @@ check [expr {$limit ne "" && $cells <= $limit}] "$cells cells of own logic (ceil
 
 # Scan: every flop is a scan flop on one of three chains, scan_in[k] to scan_out[k], each on one clock
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-    lappend flops [$inst getName]
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+      # spare flops are counted apart: the spare check holds their pins on a tie
+      incr spare_flops
+    } else {
+      lappend flops [$inst getName]
+    }
   }
 }
 set non_scan [lsearch -all -inline -not -glob [lmap name $flops {[[$block findInst $name] getMaster] getName}] SDF*]
-check [expr {[llength $non_scan] == 0}] "[llength $flops] flops, [llength $non_scan] without scan"
+check [expr {[llength $non_scan] == 0}] \
+  "[llength $flops] flops, [llength $non_scan] without scan ($spare_flops spare flops apart)"
 # follow a net through repair buffers and inverters to the scan input or port that it reaches
 proc chain_step {net port_name} {
   set nets [list $net]
@@ -287,6 +294,13 @@ foreach k {0 1 2} clock_name {clk_core clk_h clk_q} {
   incr chained $length
 }
 check [expr {$chained == [llength $flops]}] "$chained of [llength $flops] flops on the top's chains"
+
+# Spare cells: count, mix, area share, ties and distance
+source [file join [file dirname [info script]] check_spares.tcl]
+foreach result [spare_check $spare_prefix $spare_masters $spare_tie_master $spare_tie_pin $spare_clusters \
+  $spare_radius $spare_share_range] {
+  check {*}$result
+}
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

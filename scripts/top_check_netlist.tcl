@@ -44,10 +44,17 @@ foreach inst [$block getInsts] {
 incr failed $clashes
 puts "[dict size $nets] net names checked against the cells' names"
 
-# Every logic cell drives something, so that no dead tie or buffer is left
+# Every logic cell drives something, so that no dead tie or buffer is left. Spare cells, whose outputs are
+# open by design, are counted apart; the floorplan check holds their ties and mix.
+source [file join [file dirname [info script]] .. flow trc_top_spare_plan.tcl]
 set cells 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    incr spares
+    continue
+  }
   if {[$master isBlock] || [$master getType] ne "CORE"} {
     continue
   }
@@ -69,7 +76,7 @@ foreach inst [$block getInsts] {
     incr failed
   }
 }
-puts "$cells logic cells checked for a load"
+puts "$cells logic cells checked for a load, $spares spare cells apart"
 
 if {$failed} {
   puts "netlist check: $failed failed"

@@ -501,11 +501,26 @@ if {[catch {uplevel #0 [join [lrange $sdc_commands [expr {$last_clock + 1}] end]
 puts "constrained by $sdc_file with clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]"
 
 # Every register clock pin has a clock
-set unclocked [captured {check_setup -verbose -no_clock}]
-if {[string trim $unclocked] ne ""} {
-  puts [string range $unclocked 0 3000]
+# The spare flops' clock pins, which sit on their cluster's tie by design (flow/trc_spare_cells.tcl), are
+# counted apart
+set unclocked {}
+set spare_clock_pins 0
+foreach line [split [captured {check_setup -verbose -no_clock}] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line]} {
+    continue
+  }
+  if {[regexp {^(.*/)?spare_\d+_sdfh_\d+/CLK$} $line]} {
+    incr spare_clock_pins
+  } else {
+    lappend unclocked $line
+  }
+}
+if {[llength $unclocked]} {
+  puts [string range [join $unclocked "\n"] 0 3000]
   stop "register clock pins without a clock"
 }
+puts "every register clock pin has a clock ($spare_clock_pins spare flops' tied clock pins apart)"
 
 # the clock family of a clock name: the root clock, clk_h or clk_q
 proc clock_family {clock} {
