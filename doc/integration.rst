@@ -466,6 +466,57 @@ the two modes below are constrained. Change ``test_mode`` only while
      - ``scan_clk`` runs through the root clock mux, ``clk_core`` held low,
        every clock gate open
 
+Spare cells for metal-only fixes
+--------------------------------
+
+Both levels hold spare cells from release 1.3 on (specification, section
+"Spare cells"), so that a late fix in logic can be made in metal only. The
+partition's spares are in its GDS, so each of its four copies in the top
+holds them, and a fix inside the partition changes all four copies alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells
+     - area
+     - radius
+   * - ``trc_channel``
+     - 55 (18 over channel control, change coder and packer)
+     - 660 and 55 tie cells
+     - 79.4 um2
+     - every logic cell within 15 um of a cluster
+   * - ``trc_top``
+     - 68 (13 over register port, readback control and decompressor)
+     - 816 and 68 tie cells
+     - 98.1 um2
+     - every logic cell within 25 um of a cluster
+
+Each cluster ``NN`` lies in one cell row: ``spare_NN_nand2_0`` and ``_1``
+(NAND2x1), ``spare_NN_nor2_0`` and ``_1`` (NOR2x1), ``spare_NN_inv_0`` and
+``_1`` (INVx1), ``spare_NN_aoi21_0``, ``spare_NN_oai21_0``,
+``spare_NN_ao22_0`` (AO22x1: a 2:1 mux with one of the inverters, since the
+kit's library has no mux cell), ``spare_NN_xor2_0`` (XOR2x2),
+``spare_NN_buf_0`` (BUFx2) and ``spare_NN_sdfh_0`` (SDFHx1: LVT in the
+partition, RVT at the top, as each level's registers), all RVT otherwise,
+and the tie cell ``spare_NN_tie`` (TIELOx1), whose net ``spare_NN_low``
+holds every spare input of the cluster low. Outputs are open. The spares are
+FIRM and dont_touch, and no scan chain or clock tree reaches them.
+
+A fix finds them by name: ``get_cells spare_*`` in OpenROAD or OpenSTA,
+``get_cells spare_*_nand2_*`` for one kind, and the cluster nearest a point
+by the cells' locations in the routed database. To use a spare, take the
+dont_touch off the cell and its cluster's tie net, move its inputs from the
+tie net to the fix's nets and connect its output, then route the changed
+nets (global route incremental, the wires of each changed net destroyed,
+detailed route) and stream the GDS again; the cell's place and the base
+layers stay. A spare flop's clock pin must be moved from the tie to a clock
+leaf of its clock, and it joins no scan chain unless the fix restitches one.
+The floorplan checks (``scripts/check_floorplan.tcl``,
+``scripts/top_check_floorplan.tcl``) count the spares by kind, and will
+report a used spare as a fault of its cluster.
+
 Routing over the block
 ----------------------
 

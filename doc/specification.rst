@@ -328,8 +328,9 @@ Each cluster takes free legal sites in the row nearest its centre, and its
 cells and tie net are set FIRM and dont_touch, so that detailed placement
 legalizes the logic around them and no repair, resizing, Vt swap, power
 recovery or buffer removal touches them. Every spare's name starts with
-``spare_`` (cluster ``NN``: ``spare_NN_<cell>_<k>``, its tie cell and net
-``spare_NN_tie``), so a fix finds them with ``get_cells spare_*``. The
+``spare_`` (cluster ``NN``: ``spare_NN_<cell>_<k>``, its tie cell
+``spare_NN_tie`` on the net ``spare_NN_low``), so a fix finds them with
+``get_cells spare_*``. The
 floorplan check of each level measures the count, the mix, the area share,
 the ties and the largest distance on the placed and the final database.
 

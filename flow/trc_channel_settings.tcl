@@ -68,8 +68,10 @@ set hold_margin 10
 
 # routing
 set routing_adjustment 0.25
-# At the fast corner, global route estimates read hold about 7 ps better than extraction
+# At the fast corner, global route estimates read hold about 7 ps better than extraction, and up to 10 ps on
+# a few paths, which the hold ECO on the extraction repairs to its own margin
 set route_hold_margin 18
+set eco_hold_margin 12
 
 # fill: plain filler cells only, since a decap cell's M1 can break spacing to a routed wire
 set fill_cells [concat {*}[lmap vt $vt_tags {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]

@@ -333,7 +333,7 @@ proc spare_insert {prefix masters tie_master tie_pin count control_patterns cont
       lassign [$row getOrigin] ox oy
       set x [expr {$ox + $start * $site_w}]
       set tag [format "%s%02d" $prefix $cluster]
-      set tie_net [odb::dbNet_create $block ${tag}_tie]
+      set tie_net [odb::dbNet_create $block ${tag}_low]
       set made {}
       set kinds [dict create]
       foreach name $order {

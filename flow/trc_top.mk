@@ -152,13 +152,13 @@ $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb $(TOP_FLOW_DIR)/trc_top_parasitics.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_parasitics.tcl,parasitics_$*,TOP_PARASITICS_STAGE=$* TOP_PARASITICS_REPORT=1)
 	@grep -A1 "^parasitics:\|^worst slack" $(TOP_BUILD)/logs/parasitics_$*.log | grep -v "^--" || true
 
-$(TOP_BUILD)/eco_setup.odb: $(TOP_BUILD)/detail_route.spef $(TOP_FLOW_DIR)/trc_top_eco.tcl
+$(TOP_BUILD)/eco_setup.odb: $(TOP_BUILD)/detail_route.spef $(TOP_FLOW_DIR)/trc_top_eco.tcl $(TOP_FLOW_DIR)/trc_eco_route.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_eco.tcl,eco_setup,TOP_ECO_STEP=setup)
 
-$(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_setup.spef $(TOP_FLOW_DIR)/trc_top_eco.tcl
+$(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_setup.spef $(TOP_FLOW_DIR)/trc_top_eco.tcl $(TOP_FLOW_DIR)/trc_eco_route.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_eco.tcl,eco_hold,TOP_ECO_STEP=hold)
 
-$(TOP_BUILD)/eco_limits.odb: $(TOP_BUILD)/eco_hold.spef $(TOP_FLOW_DIR)/trc_top_eco.tcl $(TOP_FLOW_DIR)/trc_top_power.tcl
+$(TOP_BUILD)/eco_limits.odb: $(TOP_BUILD)/eco_hold.spef $(TOP_FLOW_DIR)/trc_top_eco.tcl $(TOP_FLOW_DIR)/trc_eco_route.tcl $(TOP_FLOW_DIR)/trc_top_power.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_eco.tcl,eco_limits,TOP_ECO_STEP=limits)
 
 $(TOP_BUILD)/fill.odb: $(TOP_BUILD)/eco_limits.odb $(TOP_FLOW_DIR)/trc_top_fill.tcl

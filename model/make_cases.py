@@ -286,12 +286,9 @@ regenerate:
 The generator reads ``PROBE_BITS`` from ``rtl/trc_pkg.sv`` (``--probe-bits``
 overrides it) and uses fixed seeds, so the output is the same on every run.
 ``python3 model/make_cases.py --check`` regenerates into a temporary folder and
-exits with 1 when the committed cases differ. The ``dead_cells`` and
-``spares`` folders are not generated: ``dead_cells`` holds a hand-written
-netlist on which the synthesis stage's dead-cell check
-(``scripts/check_dead_cells.tcl``) must fail, and ``spares`` a script that
-breaks the spare cells of a placed partition, on which the spare check
-(``scripts/check_spares.tcl``) must fail.
+exits with 1 when the committed cases differ. The ``dead_cells`` folder is not
+generated: it holds a hand-written netlist on which the synthesis stage's
+dead-cell check (``scripts/check_dead_cells.tcl``) must fail.
 
 Files
 -----

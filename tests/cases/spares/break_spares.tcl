@@ -5,7 +5,7 @@ read_db $::env(GOOD_DB)
 set block [ord::get_db_block]
 # the tie nets of the clusters that are broken lose dont_touch first, as a fix would
 foreach cluster {00 01} {
-  [$block findNet spare_${cluster}_tie] setDoNotTouch 0
+  [$block findNet spare_${cluster}_low] setDoNotTouch 0
 }
 
 # one cluster loses its XOR
