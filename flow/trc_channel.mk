@@ -154,14 +154,19 @@ $(CHANNEL_BUILD)/8_1_detail_route.odb: $(CHANNEL_BUILD)/7_3_global_route_shift.o
 $(CHANNEL_BUILD)/8_1_detail_route.spef: $(CHANNEL_BUILD)/8_1_detail_route.odb flow/trc_channel_parasitics.tcl
 	$(call channel_stage,parasitics)
 
-$(CHANNEL_BUILD)/8_2_eco_hold.odb: $(CHANNEL_BUILD)/8_1_detail_route.spef flow/trc_channel_eco_hold.tcl flow/trc_eco_route.tcl
+# clock trim by Vt swaps at SS on the same extraction, for a gated subtree that routing left late
+$(CHANNEL_BUILD)/8_2_clock_trim.odb: $(CHANNEL_BUILD)/8_1_detail_route.spef flow/trc_channel_clock_trim.tcl
+	$(call channel_stage,clock_trim)
+	@grep -a "^clock trim:.*\(ends\|swapped\)" $(CHANNEL_LOGS)/clock_trim.log
+
+$(CHANNEL_BUILD)/8_3_eco_hold.odb: $(CHANNEL_BUILD)/8_2_clock_trim.odb flow/trc_channel_eco_hold.tcl flow/trc_eco_route.tcl
 	$(call channel_stage,eco_hold)
 	@grep -a "^eco:\|worst slack" $(CHANNEL_LOGS)/eco_hold.log
 
-$(CHANNEL_BUILD)/8_3_fill.odb: $(CHANNEL_BUILD)/8_2_eco_hold.odb flow/trc_channel_fill.tcl
+$(CHANNEL_BUILD)/8_4_fill.odb: $(CHANNEL_BUILD)/8_3_eco_hold.odb flow/trc_channel_fill.tcl
 	$(call channel_stage,fill)
 
-$(CHANNEL_BUILD)/9_final.odb: $(CHANNEL_BUILD)/8_3_fill.odb flow/trc_channel_final.tcl
+$(CHANNEL_BUILD)/9_final.odb: $(CHANNEL_BUILD)/8_4_fill.odb flow/trc_channel_final.tcl
 	$(call channel_stage,final)
 
 # GDS: the DEF streamed with the platform's layer map, cells kept as instances of the kit's GDS. The .lyt names

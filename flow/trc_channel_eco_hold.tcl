@@ -11,13 +11,14 @@ set lib_corner FF
 source [file join [file dirname [info script]] trc_channel_setup.tcl]
 source [file join [file dirname [info script]] trc_eco_route.tcl]
 
-read_stage $build_dir/8_1_detail_route.odb
+read_stage $build_dir/8_2_clock_trim.odb
 
-# read the extraction before the constraints, as sign-off does, and constrain with the tree built
+# Read the extraction before the constraints, as sign-off does, and constrain with the tree built. The clock
+# trim's Vt swaps kept every wire, so the detailed route's extraction holds.
 read_spef $build_dir/8_1_detail_route.spef
 set ::clock_tree_built 1
 constrain_stage
-puts "eco: 8_1_detail_route at FF on its own extraction"
+puts "eco: 8_2_clock_trim at FF on the detailed route's extraction"
 report_worst_slack -max
 report_worst_slack -min
 
@@ -61,7 +62,7 @@ foreach inst $changed {
 }
 puts "eco: [llength $changed] cells new or changed, [dict size $touched] nets to reroute"
 
-global_route -end_incremental -congestion_report_file $report_dir/8_2_congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $report_dir/8_3_congestion_eco.rpt
 if {[dict size $touched]} {
   foreach net [pin_edge_nets $block] {
     dict set touched [$net getName] $net
@@ -72,12 +73,12 @@ if {[dict size $touched]} {
     }
   }
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-  detailed_route -output_drc $report_dir/8_2_eco_drc.rpt -verbose 1
-  if {[file size $report_dir/8_2_eco_drc.rpt] > 0} {
-    write_db $build_dir/8_2_eco_hold_failed.odb
-    error "the ECO's detailed route left markers in $report_dir/8_2_eco_drc.rpt"
+  detailed_route -output_drc $report_dir/8_3_eco_drc.rpt -verbose 1
+  if {[file size $report_dir/8_3_eco_drc.rpt] > 0} {
+    write_db $build_dir/8_3_eco_hold_failed.odb
+    error "the ECO's detailed route left markers in $report_dir/8_3_eco_drc.rpt"
   }
 }
 report_design_area
 
-write_db $build_dir/8_2_eco_hold.odb
+write_db $build_dir/8_3_eco_hold.odb

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] trc_channel_setup.tcl]
 
-read_stage $build_dir/8_3_fill.odb
+read_stage $build_dir/8_4_fill.odb
 
 # Write the database and DEF before any extraction, which drops the router's patches
 write_db $build_dir/9_final.odb

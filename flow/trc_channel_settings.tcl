@@ -73,6 +73,12 @@ set routing_adjustment 0.25
 set route_hold_margin 18
 set eco_hold_margin 12
 
+# clock trim on the routed database: Vt swaps on the latest register's clock path while the nominal spread of
+# a clock's registers at SS exceeds the goal (release 1.2: 26.3 ps), setup kept at 120 ps or more
+set clock_trim_goal 27.0
+set clock_trim_rounds 12
+set clock_trim_setup_floor 120.0
+
 # fill: plain filler cells only, since a decap cell's M1 can break spacing to a routed wire
 set fill_cells [concat {*}[lmap vt $vt_tags {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 
