@@ -273,3 +273,58 @@ changed a decision has a record in this folder.
      - 20,274 at synthesis, 24,596 placed
      - 3,737.1 um2 of cells, own power 6.623 mW
      - :doc:`r20_release`
+   * - 21 (study)
+     - trc_top
+     - the top's stages from the scan restitching through detailed routing, each twice from one input at 12 threads (release 1.2's cts.odb)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - every database byte for byte the same once the restitching orders by name; the old stage differs run to run
+     - :doc:`r21_reproducibility`
+   * - 21a
+     - trc_channel
+     - sign-off, with spare cells: FAIL (tie cell and net of one name; locked case README changed; hold)
+     - +129.3
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 22,485 at synthesis
+     - 4,031.9
+     - :doc:`r21_spares`
+   * - 21b
+     - trc_channel
+     - sign-off, with the hold ECO: 27 passed, rebuilt and record failing as listed; one gated subtree 9 ps late
+     - +128.9
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0
+     - 22,485 at synthesis
+     - 4,032.2, power 8.150 mW
+     - :doc:`r21_spares`
+   * - 21c
+     - trc_top
+     - global route on 21b's views (preview, stopped in detailed routing)
+     - +10.3
+     - 0
+     - +14.7 (GR, FF)
+     - 0
+     - n/a
+     - 1,382 hold buffers
+     - n/a
+     - :doc:`r21_spares`
+   * - 21d
+     - trc_channel
+     - sign-off, with the clock trim: SIGNOFF PASS at --record (28 checks); views committed
+     - +129.2
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 22,485 at synthesis
+     - 4,032.1, power 8.150 mW
+     - :doc:`r21_spares`

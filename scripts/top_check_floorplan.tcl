@@ -221,9 +221,11 @@ check [expr {$high == 0}] "pins on M7 and supply on M9 at most ($high shapes abo
 
 # Size: the top's own cells against the specification's ceiling
 set limit [exec sed -n {s/^cells *= *\([0-9]*\).*/\1/p} signoff/trc_top.limits.toml]
+# (taps, fillers and decaps, which a final database holds, are physical cells and not counted)
 set cells 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     incr cells
   }
 }
