@@ -23,6 +23,15 @@ help:
 	@echo "make signoff     rebuild every level from the sources and run the sign-off and own checks"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make channel-place / top-detail   flows through placement"
+	@echo "make channel-all / channel-signoff   the partition to GDS and views, and its sign-off"
+	@echo "make handoff-views   copy the partition's LEF, Liberty and pin order into views/"
+	@echo "make top-all / top-signoff   the top to GDS with the netlist check, and its sign-off"
+	@echo "make flat-timing / flat-clock-report   both levels timed flat; insertion, skew and cross-ratio across them"
+	@echo "make top-estimate-clock-report   the flat clock reports on a stage's global route estimate"
+	@echo "make floorplan-final   floorplan, scan and spare checks of both final databases"
+	@echo "make scan-flush / vt-share / top-bank-current / top-hold-buffers / power-breakdown   own checks and reports"
+	@echo "make top-picture   the README's placement picture from both final databases"
+	@echo "make top-views / handoff   the top's LEF and Liberty views; every hand-off view in build/handoff"
 
 # reference model
 model-test:
