@@ -155,8 +155,26 @@ farthest first) and left every logic cell within 21.2 um of a centre.
      - pass
      - pass: 24,399 logic cells with a load, 884 spare cells apart
 
-The top's own sign-off and the flat clock reports of 21e were still running
-when this record was written.
+The top's own sign-off (``make top-signoff``) ended in SIGNOFF FAIL with
+28 checks passed: ``levels`` failed because the partition's report in that
+build folder was run 21d's first sign-off (``rebuilt`` and ``record``
+failing before its views and figures were committed), and ``record``, listed
+in ``signoff/pending``, failed on the cell area (3,825.7 against 3,737.1 um2)
+and the wire length (468,250 against 445,891 um). Its figures: setup +13.3
+ps at SS, hold +10.5 ps at FF, power_mw 127.17. The project's checks on 21e's
+final databases:
+
+- flat clock report (``make flat-clock-report``), functional mode at SS:
+  FAIL, derated skew 102.0 / 83.9 / 101.8 ps (``clk_core`` / ``clk_h`` /
+  ``clk_q``), insertion 441.8 / 430.6 / 462.7 ps; the other corners and
+  modes were run after it (``make -k``) and are not in this record;
+- flat timing: pass in both modes at SS and FF (setup +7.7 ps at SS, hold
+  +10.4 ps at FF);
+- netlist check, floorplan check of both final databases (spares above),
+  scan flush (partition 3 of 3 chains, top 15 of 15), Vt share (partition
+  SLVT 8.0% of cell area, top 0.0%): pass;
+- hold buffers: 889, of which 20 at scan inputs and 450 from input ports
+  (release 1.2: 1,043, 18 and 713).
 
 What misses release 1.2's margins, and why, read from 21e's databases:
 

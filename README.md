@@ -45,22 +45,22 @@ is recorded.
 
 | target (requirements) | limit | release 1.2 (run 20) | release 1.3 candidate (development runs 21d, 21e) |
 |---|---|---|---|
-| clk_core period at SS, 0.63 V, 100 C, 5% OCV | 941 ps | partition: setup +136.8 ps at SS, hold +12.5 ps at FF; top: setup +17.6 ps, hold +6.0 ps; flat: setup +11.9 ps, hold +6.0 ps; across the partition pins +41.5 / +13.4 ps | partition (21d): setup +129.2 ps, hold +13.5 ps; flat (21e): setup +7.7 ps at SS (`scan_in[14]` into partition 3), hold +10.4 ps at FF |
+| clk_core period at SS, 0.63 V, 100 C, 5% OCV | 941 ps | partition: setup +136.8 ps at SS, hold +12.5 ps at FF; top: setup +17.6 ps, hold +6.0 ps; flat: setup +11.9 ps, hold +6.0 ps; across the partition pins +41.5 / +13.4 ps | partition (21d): setup +129.2 ps, hold +13.5 ps; top (21e): setup +13.3 ps at SS, hold +10.5 ps at FF; flat (21e): setup +7.7 ps at SS (`scan_in[14]` into partition 3), hold +10.4 ps at FF |
 | capture throughput / readback | 544 Gb/s / 1 word per clk_q cycle | 544.1 Gb/s / 1.000 (bench) | same RTL |
 | partition cells at synthesis (limit 44,000) | | 22,485 | 22,485 |
-| top cells (estimate 14,000, limit 28,000) | | 20,274 at synthesis, 24,596 placed | 20,274 at synthesis |
+| top cells (estimate 14,000, limit 28,000) | | 20,274 at synthesis, 24,596 placed | 20,274 at synthesis, 25,285 placed (21e) |
 | cell area, partition / top | | 3,946.5 / 3,737.1 um2 | 4,032.1 (21d) / 3,825.7 um2 (21e, final database) |
 | spare cells, partition / top | 1.5% to 3% of cells, within 15 / 25 um | none | 55 clusters, 79.4 um2, 1.97%, farthest logic cell 11.4 um (21d) / 68 clusters, 98.1 um2, 2.57%, farthest logic cell 22.4 um (21e) |
-| top hold buffers | | 1,043, of which 18 at scan inputs | 889 at global route (21e) |
+| top hold buffers | | 1,043, of which 18 at scan inputs | 889, of which 20 at scan inputs (21e) |
 | partition outline (goal) / top outline (goal) | 6,500 / 79,000 um2 | 6,391.5 / 77,957 um2 | same floorplans |
 | routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | same |
-| SLVT share | 35% at most | partition 8.2%, top 0.0% (one cell) | partition 8.0% of cell area (21d) |
+| SLVT share | 35% at most | partition 8.2%, top 0.0% (one cell) | partition 8.0% (21d), top 0.0% (21e) |
 | static IR drop, partition / top share | 0.5% / 2.5% | 0.264% / 1.32% | 0.264% (21d) / top not measured yet |
-| insertion delay from the block pin, SS | 595 ps clk_core, 714 ps clk_h and clk_q | 452.4 / 450.3 / 449.3 ps | not measured yet (21e) |
-| clock skew within each clock, across partitions and top | 100 ps | 90.7 / 81.5 / 81.0 ps at SS, 66.2 / 47.9 / 50.3 ps at FF | estimated at the clock trim (21e): 102.8 / 84.2 / 102.8 ps at SS |
+| insertion delay from the block pin, SS | 595 ps clk_core, 714 ps clk_h and clk_q | 452.4 / 450.3 / 449.3 ps | 441.8 / 430.6 / 462.7 ps (21e) |
+| clock skew within each clock, across partitions and top | 100 ps | 90.7 / 81.5 / 81.0 ps at SS, 66.2 / 47.9 / 50.3 ps at FF | **102.0** / 83.9 / **101.8** ps at SS (21e, fails) |
 | cross-ratio arrival difference | 100 ps | 86.1 ps at SS, 57.7 ps at FF | not measured yet |
 | power in the workload (TT), partition / top's own | | 8.145 / 6.623 mW | 8.150 mW (21d) / not measured yet |
-| four-state run, scan flush through every chain | pass | pass (4 runs); partition 3 of 3, top 15 of 15 | same RTL; scan flush not run yet on 21e |
+| four-state run, scan flush through every chain | pass | pass (4 runs); partition 3 of 3, top 15 of 15 | same RTL; partition 3 of 3, top 15 of 15 (21e) |
 
 Earlier releases, their rebuild commands and their figures:
 [doc/releases.rst](doc/releases.rst). Every run: [runs/index.rst](runs/index.rst).
@@ -70,13 +70,19 @@ Earlier releases, their rebuild commands and their figures:
 - Release 1.3 is not signed off: its release run from a fresh clone, the
   `--record` of the top's development run before it, and the repeat from a
   second clone that shows the rebuild bit for bit have not been run.
-- The top's development run with spare cells (21e) misses release 1.2's
-  clock: at the clock trim the estimated skew across both levels at SS was
-  102.8 ps for `clk_core` and `clk_q` (release 1.2: 90.8 and 81.0). The
-  two registers `u_readback_control/consumed[0]` and `[1]` sit on a `clk_q`
-  leaf whose wire from `clkbuf_1_0__f_clk_q` read 91 ps at the detailed
-  route's extraction (443 ps of insertion against 417 ps for every other top
-  register); the partition's band is release 1.2's.
+- The top's development run with spare cells (21e) fails the flat clock
+  report: derated skew across both levels at SS 102.0 ps for `clk_core` and
+  101.8 ps for `clk_q`, against 100 (release 1.2: 90.7 and 81.0), listed in
+  `signoff/pending`. The registers `u_readback_control/consumed[0]` and
+  `[1]` sit on a `clk_q` leaf whose wire from `clkbuf_1_0__f_clk_q` read 91
+  ps at the detailed route's extraction (443 ps of insertion against at most
+  417 ps for every other top register), and the top's leaves spread from
+  357.5 to 443.2 ps at the setup ECO (release 1.2: 380.8 to 418.9); the
+  partition's band is release 1.2's. Its flat setup is +7.7 ps at SS, on
+  `scan_in[14]` into partition 3 (release 1.2: +11.9). Its top sign-off
+  passed 28 checks, with `record` open and `levels` failing on a stale
+  partition report in that build folder; its own power is not split out yet
+  (power_mw 127.17).
 - The partition's clock trim works at SS: run 21d's latest registers, behind
   one write-FIFO entry gate of lane 1, come 8.8 ps after release 1.2's latest
   at FF (127.4 against 118.6 ps), since their extra delay is the wire's
