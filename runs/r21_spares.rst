@@ -164,10 +164,14 @@ and the wire length (468,250 against 445,891 um). Its figures: setup +13.3
 ps at SS, hold +10.5 ps at FF, power_mw 127.17. The project's checks on 21e's
 final databases:
 
-- flat clock report (``make flat-clock-report``), functional mode at SS:
-  FAIL, derated skew 102.0 / 83.9 / 101.8 ps (``clk_core`` / ``clk_h`` /
-  ``clk_q``), insertion 441.8 / 430.6 / 462.7 ps; the other corners and
-  modes were run after it (``make -k``) and are not in this record;
+- flat clock reports (``make -k flat-clock-report``), derated: skew at SS
+  102.0 / 83.9 / 101.8 ps (``clk_core`` / ``clk_h`` / ``clk_q``, FAIL; shift
+  mode 101.8 / 83.7 / 101.6, FAIL), at FF 74.8 / 51.7 / 80.1 ps (pass;
+  release 1.2: 66.2 / 47.9 / 50.3); insertion at SS 441.8 / 430.6 / 462.7
+  ps; cross-ratio 116.5 ps at SS (FAIL, release 1.2: 86.1) and 84.3 ps at FF
+  (shift mode 116.3 and 83.9);
+- own power (``make power-breakdown``, within 0.5% of sign-off's figures):
+  6.683 mW (release 1.2: 6.623), of which the spare cells 0.0001 mW;
 - flat timing: pass in both modes at SS and FF (setup +7.7 ps at SS, hold
   +10.4 ps at FF);
 - netlist check, floorplan check of both final databases (spares above),

@@ -55,11 +55,11 @@ is recorded.
 | partition outline (goal) / top outline (goal) | 6,500 / 79,000 um2 | 6,391.5 / 77,957 um2 | same floorplans |
 | routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | same |
 | SLVT share | 35% at most | partition 8.2%, top 0.0% (one cell) | partition 8.0% (21d), top 0.0% (21e) |
-| static IR drop, partition / top share | 0.5% / 2.5% | 0.264% / 1.32% | 0.264% (21d) / top not measured yet |
+| static IR drop, partition / top share | 0.5% / 2.5% | 0.264% / 1.32% | 0.264% (21d) / pass in the top's sign-off (21e) |
 | insertion delay from the block pin, SS | 595 ps clk_core, 714 ps clk_h and clk_q | 452.4 / 450.3 / 449.3 ps | 441.8 / 430.6 / 462.7 ps (21e) |
-| clock skew within each clock, across partitions and top | 100 ps | 90.7 / 81.5 / 81.0 ps at SS, 66.2 / 47.9 / 50.3 ps at FF | **102.0** / 83.9 / **101.8** ps at SS (21e, fails) |
-| cross-ratio arrival difference | 100 ps | 86.1 ps at SS, 57.7 ps at FF | not measured yet |
-| power in the workload (TT), partition / top's own | | 8.145 / 6.623 mW | 8.150 mW (21d) / not measured yet |
+| clock skew within each clock, across partitions and top | 100 ps | 90.7 / 81.5 / 81.0 ps at SS, 66.2 / 47.9 / 50.3 ps at FF | **102.0** / 83.9 / **101.8** ps at SS (fails), 74.8 / 51.7 / 80.1 ps at FF (21e) |
+| cross-ratio arrival difference | 100 ps | 86.1 ps at SS, 57.7 ps at FF | **116.5** ps at SS (fails), 84.3 ps at FF (21e) |
+| power in the workload (TT), partition / top's own | | 8.145 / 6.623 mW | 8.150 mW (21d) / 6.683 mW (21e) |
 | four-state run, scan flush through every chain | pass | pass (4 runs); partition 3 of 3, top 15 of 15 | same RTL; partition 3 of 3, top 15 of 15 (21e) |
 
 Earlier releases, their rebuild commands and their figures:
@@ -71,9 +71,10 @@ Earlier releases, their rebuild commands and their figures:
   `--record` of the top's development run before it, and the repeat from a
   second clone that shows the rebuild bit for bit have not been run.
 - The top's development run with spare cells (21e) fails the flat clock
-  report: derated skew across both levels at SS 102.0 ps for `clk_core` and
-  101.8 ps for `clk_q`, against 100 (release 1.2: 90.7 and 81.0), listed in
-  `signoff/pending`. The registers `u_readback_control/consumed[0]` and
+  reports: derated skew across both levels at SS 102.0 ps for `clk_core` and
+  101.8 ps for `clk_q`, against 100 (release 1.2: 90.7 and 81.0), and a
+  cross-ratio of 116.5 ps at SS (86.1), listed in `signoff/pending`; at FF
+  the skew passes but misses release 1.2's margin (80.1 ps for `clk_q`). The registers `u_readback_control/consumed[0]` and
   `[1]` sit on a `clk_q` leaf whose wire from `clkbuf_1_0__f_clk_q` read 91
   ps at the detailed route's extraction (443 ps of insertion against at most
   417 ps for every other top register), and the top's leaves spread from
@@ -81,8 +82,8 @@ Earlier releases, their rebuild commands and their figures:
   partition's band is release 1.2's. Its flat setup is +7.7 ps at SS, on
   `scan_in[14]` into partition 3 (release 1.2: +11.9). Its top sign-off
   passed 28 checks, with `record` open and `levels` failing on a stale
-  partition report in that build folder; its own power is not split out yet
-  (power_mw 127.17).
+  partition report in that build folder (the partition's sign-off there has
+  since ended in SIGNOFF PASS, 29 checks); its own power is 6.683 mW.
 - The partition's clock trim works at SS: run 21d's latest registers, behind
   one write-FIFO entry gate of lane 1, come 8.8 ps after release 1.2's latest
   at FF (127.4 against 118.6 ps), since their extra delay is the wire's
