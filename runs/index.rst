@@ -328,3 +328,14 @@ changed a decision has a record in this folder.
      - 22,485 at synthesis
      - 4,032.1, power 8.150 mW
      - :doc:`r21_spares`
+   * - 21e
+     - trc_top
+     - sign-off on 21d's views: 28 passed (record open, levels on a stale partition report); flat skew 102.0 / 101.8 ps and cross-ratio 116.5 ps at SS fail
+     - +13.3 (top), +7.7 (flat)
+     - 0
+     - +10.5 (FF, top), +10.4 (FF, flat)
+     - 0
+     - 0
+     - 20,274 at synthesis, 25,285 placed
+     - 3,825.7 um2 of cells, own power 6.683 mW
+     - :doc:`r21_spares`

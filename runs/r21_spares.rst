@@ -201,5 +201,14 @@ What misses release 1.2's margins, and why, read from 21e's databases:
   top's sign-off times the partition by its view, where the path ends at the
   pin.
 
-These are the causes to remove before the release run.
+- Cross-ratio: every failing pair ends or starts at ``u_readback_control``'s
+  ``consumed[0]``, ``consumed[1]`` (462.7 ps of ``clk_q`` arrival at SS) or
+  ``taken`` (448.8 ps), for instance ``u_reset_input/block_reset_n`` (clk_core,
+  346.2 ps) into ``consumed[1]/D``: 116.5 ps. It is the same late leaf.
+
+These are the causes to remove before the release run: the late ``clk_q``
+leaf of the readback control (a wire that no stage repairs on the
+extraction, a weakness already listed), the flat setup on the scan input of
+partition 3, and, for the skew at FF, the partition's late write-FIFO
+subtree.
 
