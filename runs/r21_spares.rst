@@ -191,6 +191,12 @@ What misses release 1.2's margins, and why, read from 21e's databases:
   global route estimate (96.0 ps of ``clk_q`` skew) did not show it. The
   clock trim set ``clock_balance307`` to SLVT and slowed the rest of
   ``clk_q`` (``clkbuf_1_1__f_clk_q`` to RVT), and stopped at 102.8 ps.
+  The final extraction gives 4,427 ohm from ``clkbuf_1_0__f_clk_q`` to
+  ``clock_balance307`` against 147 to 1,398 ohm for its other nine loads:
+  the routed wire leaves the driver at x 179 um northwards on M5, runs west
+  along the band above the macro row (26 um of it on M2 at y 189 um) and
+  comes back south on M5 from y 180 to 116 um at x 143 um, so it goes round
+  the macro row instead of over it.
 - ``clk_core``: the trim began at 102.6 ps (release 1.2: 98.0) with the
   partition's band as release 1.2's (156.0 to 214.3 ps after the entry, SS),
   and its swap of ``clock_spine`` to RVT for ``clk_q`` left ``clk_core`` at
