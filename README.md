@@ -124,7 +124,9 @@ lock,design,bench`, the mutants and coverage at both levels, the four-state
 run, the partition flow through global placement and its spare cells with the
 floorplan, scan and spare check (and that check's failure on a broken
 database), `signoff run --early` on that database, and `signoff run --early`
-on the top's synthesized netlist.
+on the top's synthesized netlist. It passed in a fresh clone with an empty
+HOME at commit `3ce5e09` in 1,669 s on 3 cores (`c200892`: 1,191 s); later
+commits change run records and the README only.
 
 `make signoff` rebuilds both levels from the sources (partition at 6 threads,
 top at 12, the counts at which the flow repeats) and runs the sign-off of each
