@@ -159,7 +159,13 @@ $(CHANNEL_BUILD)/8_2_clock_trim.odb: $(CHANNEL_BUILD)/8_1_detail_route.spef flow
 	$(call channel_stage,clock_trim)
 	@grep -a "^clock trim:.*\(ends\|swapped\)" $(CHANNEL_LOGS)/clock_trim.log
 
-$(CHANNEL_BUILD)/8_3_eco_hold.odb: $(CHANNEL_BUILD)/8_2_clock_trim.odb flow/trc_channel_eco_hold.tcl flow/trc_eco_route.tcl
+# its second pass at FF, where the clock gate of the late subtree may take a faster Vt too
+$(CHANNEL_BUILD)/8_2_clock_trim_fast.odb: $(CHANNEL_BUILD)/8_2_clock_trim.odb flow/trc_channel_clock_trim_fast.tcl \
+  flow/trc_channel_clock_trim.tcl
+	$(call channel_stage,clock_trim_fast)
+	@grep -a "^clock trim:.*\(ends\|swapped\)" $(CHANNEL_LOGS)/clock_trim_fast.log
+
+$(CHANNEL_BUILD)/8_3_eco_hold.odb: $(CHANNEL_BUILD)/8_2_clock_trim_fast.odb flow/trc_channel_eco_hold.tcl flow/trc_eco_route.tcl
 	$(call channel_stage,eco_hold)
 	@grep -a "^eco:\|worst slack" $(CHANNEL_LOGS)/eco_hold.log
 

@@ -7,14 +7,33 @@
 # against 33.6. The trim speeds the clock path of the latest register by Vt swaps of its buffers, leaf
 # first (LVT to SLVT, RVT to LVT), and keeps a swap only when the latest arrival falls and the earliest
 # stays. A Vt swap keeps the footprint and the pins, so the routing stands and the extraction still holds.
-
+#
+# A second pass at FF (flow/trc_channel_clock_trim_fast.tcl) follows, because the slow pass leaves the fast
+# corner's spread as it is: in run 21d that subtree still came 8.8 ps after release 1.2's latest register at
+# FF (spread 24.9 ps against 16.1), and the top's flat skew at FF takes the partition's latest register. At
+# FF the clock gate of the late subtree may take a faster Vt too, which the slow pass leaves alone (a Vt swap of
+# a clock gate keeps its footprint and pins as well). Each pass runs in a session of its own corner.
+if {![info exists trim_corner]} {
+  set trim_corner SS
+}
+set lib_corner $trim_corner
 source [file join [file dirname [info script]] trc_channel_setup.tcl]
 
-read_stage $build_dir/8_1_detail_route.odb
+if {$trim_corner eq "SS"} {
+  set trim_input 8_1_detail_route
+  set trim_output 8_2_clock_trim
+  set trim_gates 0
+} else {
+  set trim_input 8_2_clock_trim
+  set trim_output 8_2_clock_trim_fast
+  set trim_gates 1
+  set clock_trim_goal $clock_trim_goal_fast
+}
+read_stage $build_dir/$trim_input.odb
 read_spef $build_dir/8_1_detail_route.spef
 set ::clock_tree_built 1
 constrain_stage
-puts "clock trim: 8_1_detail_route at SS on its own extraction"
+puts "clock trim: $trim_input at $trim_corner on the detailed route's extraction"
 report_worst_slack -max
 set setup_floor [expr {min([sta::worst_slack_cmd max] * 1e12, $clock_trim_setup_floor)}]
 
@@ -86,6 +105,9 @@ proc trim_path_buffers {pin_name} {
       lappend buffers $inst
       set iterm [$inst findITerm A]
     } elseif {[string match ICG* $master]} {
+      if {$::trim_gates} {
+        lappend buffers $inst
+      }
       set iterm [$inst findITerm CLK]
     } else {
       break
@@ -154,4 +176,4 @@ report_worst_slack -max
 report_worst_slack -min
 puts "clock trim: $swaps buffers swapped"
 
-write_db $build_dir/8_2_clock_trim.odb
+write_db $build_dir/$trim_output.odb

@@ -11,14 +11,14 @@ set lib_corner FF
 source [file join [file dirname [info script]] trc_channel_setup.tcl]
 source [file join [file dirname [info script]] trc_eco_route.tcl]
 
-read_stage $build_dir/8_2_clock_trim.odb
+read_stage $build_dir/8_2_clock_trim_fast.odb
 
 # Read the extraction before the constraints, as sign-off does, and constrain with the tree built. The clock
 # trim's Vt swaps kept every wire, so the detailed route's extraction holds.
 read_spef $build_dir/8_1_detail_route.spef
 set ::clock_tree_built 1
 constrain_stage
-puts "eco: 8_2_clock_trim at FF on the detailed route's extraction"
+puts "eco: 8_2_clock_trim_fast at FF on the detailed route's extraction"
 report_worst_slack -max
 report_worst_slack -min
 

@@ -23,7 +23,7 @@ CHANNEL_FILES = [
     "1_synth.v", "2_floorplan.odb", "3_pdn.odb", "4_1_taps.odb", "4_2_scan_swap.odb", "5_1_global_place.odb",
     "5_2_scan_stitch.odb", "5_3_resize.odb", "5_4_spares.odb", "5_5_detail_place.odb", "6_1_cts.odb",
     "6_2_cts_repair.odb", "6_3_cts_hold.odb", "7_1_global_route.odb", "7_2_global_route_hold.odb",
-    "7_3_global_route_shift.odb", "8_1_detail_route.odb", "8_2_clock_trim.odb", "8_3_eco_hold.odb", "8_4_fill.odb", "9_final.odb", "9_final.def",
+    "7_3_global_route_shift.odb", "8_1_detail_route.odb", "8_2_clock_trim.odb", "8_2_clock_trim_fast.odb", "8_3_eco_hold.odb", "8_4_fill.odb", "9_final.odb", "9_final.def",
     "9_final.v", "9_final.gds",
 ]
 TOP_FILES = [
