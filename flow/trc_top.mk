@@ -123,7 +123,7 @@ $(TOP_BUILD)/cts_hold.odb: $(TOP_BUILD)/cts_repair.odb $(CHANNEL_FAST_LIB) $(TOP
 
 # clock balance at global route, global route with repair at the slow corner, then hold repair at the
 # fast one in both modes
-top-global-route: $(TOP_BUILD)/global_route_shift.odb
+top-global-route: $(TOP_BUILD)/clock_guides.odb
 
 $(TOP_BUILD)/clock_route.odb: $(TOP_BUILD)/cts_hold.odb $(TOP_FLOW_DIR)/trc_top_clock_route.tcl $(TOP_FLOW_DIR)/trc_top_clock.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_clock_route.tcl,clock_route)
@@ -139,10 +139,23 @@ $(TOP_BUILD)/global_route_shift.odb: $(TOP_BUILD)/global_route_hold.odb $(TOP_SH
   $(TOP_FLOW_DIR)/trc_top_global_route_shift.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_global_route_shift.tcl,global_route_shift)
 
+# the full route's guides for the inner clock nets that the incremental reroutes moved off the clock layers,
+# in three sessions (route, apply, report), then the clock layer check on the result
+$(TOP_BUILD)/clock_guides.odb: $(TOP_BUILD)/global_route_shift.odb $(TOP_FLOW_DIR)/trc_top_clock_guides.tcl \
+  $(TOP_ROOT)/scripts/top_clock_layers.tcl
+	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_clock_guides.tcl,clock_guides_route,CLOCK_GUIDES_STEP=route)
+	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_clock_guides.tcl,clock_guides_apply,CLOCK_GUIDES_STEP=apply)
+	@grep "^clock guides:" $(TOP_BUILD)/logs/clock_guides_apply.log
+	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_clock_guides.tcl,clock_guides_report,CLOCK_GUIDES_STEP=report)
+	@grep "worst slack" $(TOP_BUILD)/logs/clock_guides_report.log
+	$(TOP_ENV) CLOCK_LAYERS_DB=$@ openroad -exit -no_init $(TOP_ROOT)/scripts/top_clock_layers.tcl \
+	  > $(TOP_BUILD)/logs/clock_layers.log 2>&1 || { tail -5 $(TOP_BUILD)/logs/clock_layers.log; rm -f $@; exit 1; }
+	@tail -1 $(TOP_BUILD)/logs/clock_layers.log
+
 # detailed route, fill, final database, DEF and netlist, and the netlist's own check
 top-route: $(TOP_BUILD)/final.odb top-netlist-check
 
-$(TOP_BUILD)/detail_route.odb: $(TOP_BUILD)/global_route_shift.odb $(TOP_FLOW_DIR)/trc_top_detail_route.tcl
+$(TOP_BUILD)/detail_route.odb: $(TOP_BUILD)/clock_guides.odb $(TOP_FLOW_DIR)/trc_top_detail_route.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_detail_route.tcl,detail_route)
 	@grep "Number of violations" $(TOP_BUILD)/logs/detail_route.log | tail -1
 

@@ -1,7 +1,7 @@
 # trc_top detailed route
 
 source [file join [file dirname [info script]] trc_top_setup.tcl]
-read_db $top_build/global_route_shift.odb
+read_db $top_build/clock_guides.odb
 set_thread_count $::env(NUM_CORES)
 
 # route along the global route's guides on M2 to M7
