@@ -165,7 +165,8 @@ $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb $(TOP_FLOW_DIR)/trc_top_parasitics.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_parasitics.tcl,parasitics_$*,TOP_PARASITICS_STAGE=$* TOP_PARASITICS_REPORT=1)
 	@grep -A1 "^parasitics:\|^worst slack" $(TOP_BUILD)/logs/parasitics_$*.log | grep -v "^--" || true
 
-$(TOP_BUILD)/eco_setup.odb: $(TOP_BUILD)/detail_route.spef $(TOP_FLOW_DIR)/trc_top_eco.tcl $(TOP_FLOW_DIR)/trc_eco_route.tcl
+$(TOP_BUILD)/eco_setup.odb: $(TOP_BUILD)/detail_route.spef $(TOP_FLOW_DIR)/trc_top_eco.tcl $(TOP_FLOW_DIR)/trc_eco_route.tcl \
+  $(TOP_FLOW_DIR)/trc_top_view_pins.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_eco.tcl,eco_setup,TOP_ECO_STEP=setup)
 
 $(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_setup.spef $(TOP_FLOW_DIR)/trc_top_eco.tcl $(TOP_FLOW_DIR)/trc_eco_route.tcl

@@ -58,6 +58,10 @@ read_spef $eco_spef
 source [file join [file dirname [info script]] trc_top_power.tcl]
 if {$step eq "setup"} {
   repair_design -slew_margin 10 -cap_margin 10
+  # partition input pins that the views time at a slew far beyond their characterization (trc_top_view_pins.tcl),
+  # buffered before the setup repair, which then times the slow edge on the top's own cell
+  source [file join [file dirname [info script]] trc_top_view_pins.tcl]
+  puts "eco: [buffer_view_pins 20.0] partition input pins buffered for the views' input slew"
   # No buffer removal: removing a buffer merges two routed nets, and the incremental global route then stopped
   # the stage with GRT-0703 (no segment at a pin) in the release run of d0238d6.
   repair_timing -setup -setup_margin 20 -skip_buffer_removal
