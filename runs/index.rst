@@ -339,3 +339,25 @@ changed a decision has a record in this folder.
      - 20,274 at synthesis, 25,285 placed
      - 3,825.7 um2 of cells, own power 6.683 mW
      - :doc:`r21_spares`
+   * - 22
+     - trc_channel
+     - sign-off with the clock trim at FF: SIGNOFF PASS (29 checks); views committed
+     - +129.4
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 22,485 at synthesis
+     - 4,032.2, power 8.152 mW
+     - :doc:`r22_clock_layers`
+   * - 22
+     - trc_top
+     - sign-off on run 22's views: SIGNOFF OPEN (29 passed, record pending); flat skew and cross-ratio pass; flat shift hold at SS -1.6 ps and the spare radius (26.1 um) fail
+     - +16.0 (top), +16.0 (flat)
+     - 0
+     - +2.2 (FF shift, top), +7.7 (FF shift, flat), -1.6 (SS shift, flat)
+     - 0
+     - 0
+     - 20,274 at synthesis, 25,324 final
+     - 3,829.5 um2 of cells, own power 6.568 mW
+     - :doc:`r22_clock_layers`
