@@ -172,7 +172,16 @@ $(TOP_BUILD)/eco_setup.odb: $(TOP_BUILD)/detail_route.spef $(TOP_FLOW_DIR)/trc_t
 $(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_setup.spef $(TOP_FLOW_DIR)/trc_top_eco.tcl $(TOP_FLOW_DIR)/trc_eco_route.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_eco.tcl,eco_hold,TOP_ECO_STEP=hold)
 
-$(TOP_BUILD)/eco_limits.odb: $(TOP_BUILD)/eco_hold.spef $(TOP_FLOW_DIR)/trc_top_eco.tcl $(TOP_FLOW_DIR)/trc_eco_route.tcl $(TOP_FLOW_DIR)/trc_top_power.tcl
+# hold in scan shift mode, at FF and then at SS
+$(TOP_BUILD)/eco_shift_ff.odb: $(TOP_BUILD)/eco_hold.spef $(TOP_SHIFT_SDC) $(TOP_FLOW_DIR)/trc_top_eco.tcl \
+  $(TOP_FLOW_DIR)/trc_eco_route.tcl
+	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_eco.tcl,eco_shift_ff,TOP_ECO_STEP=shift_ff)
+
+$(TOP_BUILD)/eco_shift_ss.odb: $(TOP_BUILD)/eco_shift_ff.spef $(TOP_SHIFT_SDC) $(TOP_FLOW_DIR)/trc_top_eco.tcl \
+  $(TOP_FLOW_DIR)/trc_eco_route.tcl
+	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_eco.tcl,eco_shift_ss,TOP_ECO_STEP=shift_ss)
+
+$(TOP_BUILD)/eco_limits.odb: $(TOP_BUILD)/eco_shift_ss.spef $(TOP_FLOW_DIR)/trc_top_eco.tcl $(TOP_FLOW_DIR)/trc_eco_route.tcl $(TOP_FLOW_DIR)/trc_top_power.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_eco.tcl,eco_limits,TOP_ECO_STEP=limits)
 
 $(TOP_BUILD)/fill.odb: $(TOP_BUILD)/eco_limits.odb $(TOP_FLOW_DIR)/trc_top_fill.tcl

@@ -1,10 +1,17 @@
 # trc_top timing ECO on the routed database
 
-# Setup is repaired at the slow corner and hold at the fast corner, each in a session of its own
+# Setup is repaired at the slow corner and hold at the fast corner, each in a session of its own, and hold in
+# scan shift mode at FF and at SS in two more. Shift hold was otherwise repaired only at global route (margin
+# 14.7 ps, at FF): in run 22 sign-off read +2.2 ps at FF on s_axil_araddr[6], and the flat timing of both
+# levels -1.6 ps at SS on s_axil_wdata[21] into the register port, where the top alone read +5.6 ps, since
+# over both levels the input delays refer to an earlier register (a partition's). The margin at SS covers
+# that 7.2 ps.
 set step $::env(TOP_ECO_STEP)
-set steps {setup {SS detail_route eco_setup} hold {FF eco_setup eco_hold} limits {SS eco_hold eco_limits}}
+set steps {setup {SS detail_route eco_setup} hold {FF eco_setup eco_hold} shift_ff {FF eco_hold eco_shift_ff}
+  shift_ss {SS eco_shift_ff eco_shift_ss} limits {SS eco_shift_ss eco_limits}}
+set shift_hold_margins {shift_ff 5 shift_ss 12}
 if {![dict exists $steps $step]} {
-  error "set TOP_ECO_STEP to setup, hold or limits"
+  error "set TOP_ECO_STEP to setup, hold, shift_ff, shift_ss or limits"
 }
 lassign [dict get $steps $step] lib_corner input output
 source [file join [file dirname [info script]] trc_top_setup.tcl]
@@ -19,7 +26,15 @@ read_db $top_build/$input.odb
 set eco_spef $top_build/$input.spef
 set parasitics_file $eco_spef
 set ::clock_tree_built 1
+if {[dict exists $shift_hold_margins $step]} {
+  set mode_sdc $::env(TOP_SHIFT_SDC)
+}
 source [file join [file dirname [info script]] trc_top_constrain.tcl]
+if {[dict exists $shift_hold_margins $step]} {
+  # Free test_mode again, as at global route: OpenSTA passes no edge through a clock gate whose test enable
+  # is held at 1, and the registers behind the gates would go untimed
+  unset_case_analysis [get_ports test_mode]
+}
 set_thread_count $::env(NUM_CORES)
 puts "eco: $input at $lib_corner on its own extraction, as sign-off reads it"
 report_worst_slack -max
@@ -68,6 +83,8 @@ if {$step eq "setup"} {
   mend_limit_pins
 } elseif {$step eq "hold"} {
   repair_timing -hold -hold_margin 5
+} elseif {[dict exists $shift_hold_margins $step]} {
+  repair_timing -hold -hold_margin [dict get $shift_hold_margins $step]
 } else {
   # The slew and capacitance limits bind at SS, after the hold repair at FF has added its buffers
   puts "eco: [mend_limit_pins] pins mended for slew and capacitance limits"
