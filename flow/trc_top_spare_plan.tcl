@@ -15,4 +15,6 @@ set spare_control_clusters 13
 set spare_control_patterns {u_register_port/* u_readback_control/* u_decompressor/*}
 set spare_radius 25.0
 set spare_cover_radius 22.0
+# spacing of the points on long nets that the cover takes with the logic cells (flow/trc_top_spares.tcl)
+set spare_route_step 10.0
 set spare_share_range {0.015 0.030}
