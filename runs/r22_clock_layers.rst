@@ -169,3 +169,24 @@ What fails or misses release 1.2's margins, read from run 22's databases:
   nominal inside the partition). Cross-ratio 90.7 ps at SS in shift mode
   (margin 90).
 - Top hold in shift mode at FF +2.2 ps (margin 5.0).
+
+Changes after run 22
+--------------------
+
+Two changes against run 22's failures are in the flow from commits
+``e7171ef`` and ``d492b7b``, not yet built in full:
+
+- a hold ECO in scan shift mode on the extraction, at FF with a margin of
+  5 ps and at SS with 12 ps (the 7.2 ps by which the flat timing read
+  ``s_axil_wdata[21]`` below the top's own reading, with margin), between the
+  hold ECO and the limits step;
+- the top's spare clusters spread over the logic cells and over points every
+  10 um on the straight line from each driver to each load more than 20 um
+  away, outside the macros and 10 um clear of the partitions. At the spares
+  stage on run 22's ``repair.odb`` the cover took 54 clusters (0 bins left),
+  the farthest point lay 21.1 um from a centre, and the place of
+  ``wire8692`` 13.9 um from a cluster's tie cell (25.8 um in run 22). A
+  halo of 5 um round the partitions left a centre in the gap between
+  ``u_ch1`` and ``u_ch2`` with no free row span for its cluster (the stage
+  stopped), and a halo of 10 um round every macro left out the channel beside
+  the bank stacks where ``wire8692`` lies.

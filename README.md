@@ -42,7 +42,11 @@ below gives development run 22, built with the flow of commit `ed6ba10`
 ends sign-off in SIGNOFF PASS (views committed), its top in SIGNOFF OPEN
 with only `record` open, and two of the project's checks fail on it (flat
 shift-mode hold at SS and the top's spare-cell radius, see Open);
-`signoff/pending` lists them.
+`signoff/pending` lists them. `main` then adds two changes against those
+failures that no run has yet built in full: a shift-mode hold ECO on the
+extraction at FF and SS (commit `e7171ef`) and spare clusters spread over
+points along long nets as well as over the logic (commit `d492b7b`, tried at
+the spares stage only).
 
 | target (requirements) | limit | release 1.2 (run 20) | release 1.3 candidate (development run 22) |
 |---|---|---|---|
@@ -123,7 +127,8 @@ floorplan, scan and spare check (and that check's failure on a broken
 database), `signoff run --early` on that database, and `signoff run --early`
 on the top's synthesized netlist. It passed in a fresh clone with an empty
 HOME at commit `f38c51b` in 1,216 s on 3 cores; later commits change the
-top's setup ECO, run records and the README only.
+top's spares stage and ECO stages, which CI does not run, run records and the
+README only.
 
 `make signoff` rebuilds both levels from the sources (partition at 6 threads,
 top at 12, the counts at which the flow repeats) and runs the sign-off of each
