@@ -132,7 +132,20 @@ $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/clock_route.odb $(TOP_FLOW_DIR)/trc_
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_global_route.tcl,global_route)
 	@grep -A12 "Final congestion report" $(TOP_BUILD)/logs/global_route.log | tail -3
 
-$(TOP_BUILD)/global_route_hold.odb: $(TOP_BUILD)/global_route.odb $(TOP_FLOW_DIR)/trc_top_global_route_hold.tcl
+# the clock layers given back to the inner clock nets that the global route stage's repair moved off them,
+# then the leaves balanced to their clock's median at the fast corner (trc_top_leaf_balance.tcl)
+$(TOP_BUILD)/route_guides.odb: $(TOP_BUILD)/global_route.odb $(TOP_FLOW_DIR)/trc_top_clock_guides.tcl \
+  $(TOP_ROOT)/scripts/top_clock_layers.tcl
+	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_clock_guides.tcl,route_guides_route,CLOCK_GUIDES_STEP=route CLOCK_GUIDES_INPUT=global_route CLOCK_GUIDES_OUTPUT=route_guides)
+	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_clock_guides.tcl,route_guides_apply,CLOCK_GUIDES_STEP=apply CLOCK_GUIDES_INPUT=global_route CLOCK_GUIDES_OUTPUT=route_guides)
+	@grep "^clock guides:" $(TOP_BUILD)/logs/route_guides_apply.log
+
+$(TOP_BUILD)/leaf_balance.odb: $(TOP_BUILD)/route_guides.odb $(CHANNEL_FAST_LIB) $(TOP_FLOW_DIR)/trc_top_leaf_balance.tcl \
+  $(TOP_FLOW_DIR)/trc_top_clock.tcl
+	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_leaf_balance.tcl,leaf_balance)
+	@grep "^leaf balance:" $(TOP_BUILD)/logs/leaf_balance.log | grep -v "leaf balance: \(early\|late\) leaf" || true
+
+$(TOP_BUILD)/global_route_hold.odb: $(TOP_BUILD)/leaf_balance.odb $(TOP_FLOW_DIR)/trc_top_global_route_hold.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/trc_top_global_route_hold.tcl,global_route_hold)
 
 $(TOP_BUILD)/global_route_shift.odb: $(TOP_BUILD)/global_route_hold.odb $(TOP_SHIFT_SDC) \

@@ -16,14 +16,24 @@
 # (scripts/top_clock_layers.tcl) and writes clock_guides.odb for the detailed router. CLOCK_GUIDES_STEP=report
 # times clock_guides.odb on its guides, which the global router reads back from the database.
 
+#
+# The stage runs twice: on the global route stage's database (CLOCK_GUIDES_INPUT=global_route, written as
+# route_guides.odb), before the leaf balance and the hold repairs read the tree, and on the last global route
+# stage's (the defaults). In run 24 the global route stage's incremental reroute had left 37.6 um of
+# clknet_1_0_0_clk_root, a 120 um net to the leaf buffers of the banks' clock gates, on M2/M3: the hold
+# repair at global route then read those gates' registers up to 38 ps behind the median leaf at FF and added
+# 371 hold buffers (run 22: 112), against the tree that the detailed route, with the guides given back, made.
+
 source [file join [file dirname [info script]] trc_top_setup.tcl]
 source [file join [file dirname [info script]] .. scripts top_clock_layers.tcl]
-read_db $top_build/[expr {$::env(CLOCK_GUIDES_STEP) eq "report" ? "clock_guides" : "global_route_shift"}].odb
+set guides_input [expr {[info exists ::env(CLOCK_GUIDES_INPUT)] ? $::env(CLOCK_GUIDES_INPUT) : "global_route_shift"}]
+set guides_output [expr {[info exists ::env(CLOCK_GUIDES_OUTPUT)] ? $::env(CLOCK_GUIDES_OUTPUT) : "clock_guides"}]
+read_db $top_build/[expr {$::env(CLOCK_GUIDES_STEP) eq "report" ? $guides_output : $guides_input}].odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] trc_top_constrain.tcl]
 set_thread_count $::env(NUM_CORES)
 
-set guide_file $top_build/reports/clock_guides.txt
+set guide_file $top_build/reports/$guides_output.txt
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
@@ -47,7 +57,7 @@ switch -- $::env(CLOCK_GUIDES_STEP) {
       error "clock guides: the full global route leaves inner clock nets on M2/M3: $faults"
     }
     set stream [open $guide_file w]
-    puts $stream "# guides of the inner clock nets from a full global route of global_route_shift.odb,\
+    puts $stream "# guides of the inner clock nets from a full global route of $guides_input.odb,\
       written by flow/trc_top_clock_guides.tcl: net, then layer, via layer, box in database units and flags"
     foreach net [clock_layer_inner_nets $block] {
       puts $stream [list [$net getName] [lmap guide [$net getGuides] {guide_record $guide}]]
@@ -88,7 +98,7 @@ switch -- $::env(CLOCK_GUIDES_STEP) {
       error "clock guides: inner clock nets still travel on M2/M3: $left"
     }
     puts "clock guides: [llength $faults] of $::clock_layer_inner_count inner clock nets replaced, none left on M2/M3"
-    write_db $top_build/clock_guides.odb
+    write_db $top_build/$guides_output.odb
   }
   report {
     set faults [clock_layer_faults]

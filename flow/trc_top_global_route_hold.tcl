@@ -2,7 +2,7 @@
 
 set lib_corner FF
 source [file join [file dirname [info script]] trc_top_setup.tcl]
-read_db $top_build/global_route.odb
+read_db $top_build/leaf_balance.odb
 
 # constrain with the tree built
 set ::clock_tree_built 1

@@ -29,7 +29,7 @@ CHANNEL_FILES = [
 TOP_FILES = [
     "synth.v", "floorplan.odb", "pdn.odb", "global_place.odb", "scan.odb", "repair.odb", "spares.odb",
     "placed.odb", "cts.odb", "scan_order.odb", "cts_repair.odb", "cts_hold.odb", "clock_route.odb",
-    "global_route.odb", "global_route_hold.odb", "global_route_shift.odb", "clock_guides.odb", "detail_route.odb", "eco_setup.odb",
+    "global_route.odb", "route_guides.odb", "leaf_balance.odb", "global_route_hold.odb", "global_route_shift.odb", "clock_guides.odb", "detail_route.odb", "eco_setup.odb",
     "eco_hold.odb", "eco_shift_ff.odb", "eco_shift_ss.odb", "eco_limits.odb", "fill.odb", "clock_trim.odb", "final.odb", "final.def", "final.v",
     "final.gds",
 ]
