@@ -5,11 +5,12 @@
 # 14.7 ps, at FF): in run 22 sign-off read +2.2 ps at FF on s_axil_araddr[6], and the flat timing of both
 # levels -1.6 ps at SS on s_axil_wdata[21] into the register port, where the top alone read +5.6 ps, since
 # over both levels the input delays refer to an earlier register (a partition's). The margin at SS covers
-# that 7.2 ps.
+# that 7.2 ps. With 5 ps at FF, run 25's sign-off read +4.5 ps there on rst_n into
+# u_reset_input/block_reset_first_n after the later steps, against release 1.2's margin of 5 ps: 8 ps at FF.
 set step $::env(TOP_ECO_STEP)
 set steps {setup {SS detail_route eco_setup} hold {FF eco_setup eco_hold} shift_ff {FF eco_hold eco_shift_ff}
   shift_ss {SS eco_shift_ff eco_shift_ss} limits {SS eco_shift_ss eco_limits}}
-set shift_hold_margins {shift_ff 5 shift_ss 12}
+set shift_hold_margins {shift_ff 8 shift_ss 12}
 if {![dict exists $steps $step]} {
   error "set TOP_ECO_STEP to setup, hold, shift_ff, shift_ss or limits"
 }
