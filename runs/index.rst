@@ -361,3 +361,36 @@ changed a decision has a record in this folder.
      - 20,274 at synthesis, 25,324 final
      - 3,829.5 um2 of cells, own power 6.568 mW
      - :doc:`r22_clock_layers`
+   * - 24
+     - trc_top
+     - final database from run 22's spares stage with the spare clusters over long nets and the shift-mode hold ECO; sign-off stopped with the session after ``routing``; 1,189 hold buffers
+     - +6.1 (trim estimate)
+     - 0
+     - n/a
+     - 0
+     - 0
+     - 20,274 at synthesis
+     - n/a
+     - :doc:`r25_leaf_balance`
+   * - 25
+     - trc_top
+     - sign-off with the leaf balance at global route: SIGNOFF OPEN (29 passed, record pending); every own check passes; top shift hold at FF +4.5 ps
+     - +22.4 (top), +22.3 (flat)
+     - 0
+     - +6.4 (FF, top), +4.5 (FF shift, top), +9.2 (FF, flat)
+     - 0
+     - 0
+     - 20,274 at synthesis, 25,338 final
+     - 3,826.7 um2 of cells, own power 6.579 mW
+     - :doc:`r25_leaf_balance`
+   * - 26
+     - trc_top
+     - sign-off with the shift-mode hold ECO at FF to 8 ps: SIGNOFF OPEN (29 passed, record pending), then recorded; every own check passes
+     - +22.4 (top), +22.3 (flat)
+     - 0
+     - +10.4 (FF, top), +7.2 (FF shift, top), +10.0 (FF shift, flat)
+     - 0
+     - 0
+     - 20,274 at synthesis, 25,345 final
+     - 3,827.2 um2 of cells, own power 6.580 mW
+     - :doc:`r25_leaf_balance`

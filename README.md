@@ -13,7 +13,7 @@ times) and a top (`trc_top`) with 12 SRAMs.
 
 <img src="doc/images/trc_top_cells.png" width="560" alt="Placed trc_top with the partitions' cells">
 
-*The final top of development run 22 (flow of commit `ed6ba10`, not signed off), 375.5 x 207.6 um: the top's cells (blue) around
+*The final top of development run 26 (flow of commit `6872d34`, not signed off), 375.5 x 207.6 um: the top's cells (blue) around
 the probe-map SRAMs and bank stacks (orange), and the four partitions along
 the south edge with the partition's own cells drawn in each copy (`make
 top-picture`, from both levels' final databases).*
@@ -31,40 +31,38 @@ own checks passing, and `--record` and then `--release` of each level passed
 `main` builds the flow of release 1.3, which is **not signed off yet**: spare
 cells at both levels for metal-only fixes (55 clusters in the partition, 68
 at the top; specification, section "Spare cells"), a hold ECO and a clock
-trim at SS and FF on the routed partition, a stage that keeps the top's inner
-clock nets on the clock layers after the incremental global routes, a setup
-ECO that buffers partition input pins driven far beyond the views' input
-slew, and a top whose stages from the scan restitching through detailed
-routing repeat byte for byte from one input
+trim at SS and FF on the routed partition, clock layers given back to the
+top's inner clock nets after the incremental global routes, a leaf balance
+at FF on the top's global route, a hold ECO in scan shift mode on the top's
+extraction, a setup ECO that buffers partition input pins driven far beyond
+the views' input slew, and a top whose stages from the scan restitching
+through detailed routing repeat byte for byte from one input
 ([runs/r21_reproducibility.rst](runs/r21_reproducibility.rst)). The column
-below gives development run 22, built with the flow of commit `ed6ba10`
-([runs/r22_clock_layers.rst](runs/r22_clock_layers.rst)): its partition
-ends sign-off in SIGNOFF PASS (views committed), its top in SIGNOFF OPEN
-with only `record` open, and two of the project's checks fail on it (flat
-shift-mode hold at SS and the top's spare-cell radius, see Open);
-`signoff/pending` lists them. `main` then adds two changes against those
-failures that no run has yet built in full: a shift-mode hold ECO on the
-extraction at FF and SS (commit `e7171ef`) and spare clusters spread over
-points along long nets as well as over the logic (commit `d492b7b`, tried at
-the spares stage only).
+below gives development run 26, built with the flow of commit `6872d34` on
+run 22's partition ([runs/r25_leaf_balance.rst](runs/r25_leaf_balance.rst)):
+both levels end sign-off with every check passing (the top in SIGNOFF OPEN
+before its figures were recorded, `record` being the only open item), every
+one of the project's own checks passes. The partition's figures are
+recorded with `signoff run --record` for the release run to compare; the
+top's are not yet (`record` open in `signoff/pending`).
 
-| target (requirements) | limit | release 1.2 (run 20) | release 1.3 candidate (development run 22) |
+| target (requirements) | limit | release 1.2 (run 20) | release 1.3 candidate (development run 26) |
 |---|---|---|---|
-| clk_core period at SS, 0.63 V, 100 C, 5% OCV | 941 ps | partition: setup +136.8 ps at SS, hold +12.5 ps at FF; top: setup +17.6 ps, hold +6.0 ps; flat: setup +11.9 ps, hold +6.0 ps; across the partition pins +41.5 / +13.4 ps | partition: setup +129.4 ps, hold +13.0 ps; top: setup +16.0 ps at SS, hold +8.4 ps at FF (shift mode +2.2 ps); flat: setup +16.0 ps at SS, hold +10.7 ps at FF (shift mode +7.7 ps), **-1.6 ps at SS in shift mode** (fails); across the partition pins +44.1 / +10.7 ps |
+| clk_core period at SS, 0.63 V, 100 C, 5% OCV | 941 ps | partition: setup +136.8 ps at SS, hold +12.5 ps at FF; top: setup +17.6 ps, hold +6.0 ps; flat: setup +11.9 ps, hold +6.0 ps; across the partition pins +41.5 / +13.4 ps | partition: setup +129.4 ps, hold +13.0 ps; top: setup +22.4 ps at SS, hold +10.4 ps at FF (shift mode +7.2 ps); flat: setup +22.3 ps at SS, hold +11.8 ps at FF (shift mode +10.0 ps, +14.7 ps at SS); across the partition pins +58.2 / +11.8 ps |
 | capture throughput / readback | 544 Gb/s / 1 word per clk_q cycle | 544.1 Gb/s / 1.000 (bench) | same RTL |
 | partition cells at synthesis (limit 44,000) | | 22,485 | 22,485 |
-| top cells (estimate 14,000, limit 28,000) | | 20,274 at synthesis, 24,596 placed | 20,274 at synthesis, 25,324 final |
-| cell area, partition / top | | 3,946.5 / 3,737.1 um2 | 4,032.2 / 3,829.5 um2 |
-| spare cells, partition / top | 1.5% to 3% of cells, within 15 / 25 um | none | 55 clusters, 1.97%, farthest logic cell 11.4 um (run 21d's placement, kept) / 68 clusters, 98.15 um2, 2.56%, farthest logic cell **26.1 um** (fails) |
-| top hold buffers | | 1,043, of which 18 at scan inputs | 907, of which 24 at scan inputs |
+| top cells (estimate 14,000, limit 28,000) | | 20,274 at synthesis, 24,596 placed | 20,274 at synthesis, 25,345 final |
+| cell area, partition / top | | 3,946.5 / 3,737.1 um2 | 4,032.2 / 3,827.2 um2 |
+| spare cells, partition / top | 1.5% to 3% of cells, within 15 / 25 um | none | 55 clusters, 1.97%, farthest logic cell 11.4 um / 68 clusters, 98.15 um2, 2.56%, farthest logic cell 21.7 um |
+| top hold buffers | | 1,043, of which 18 at scan inputs | 982, of which 24 at scan inputs |
 | partition outline (goal) / top outline (goal) | 6,500 / 79,000 um2 | 6,391.5 / 77,957 um2 | same floorplans |
 | routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | same |
 | SLVT share | 35% at most | partition 8.2%, top 0.0% (one cell) | partition 8.1%, top 0.0% |
-| static IR drop, partition / top share | 0.5% / 2.5% | 0.264% / 1.32% | pass in both levels' sign-off |
-| insertion delay from the block pin, SS | 595 ps clk_core, 714 ps clk_h and clk_q | 452.4 / 450.3 / 449.3 ps | 435.7 / 432.3 / 447.3 ps |
-| clock skew within each clock, across partitions and top | 100 ps | 90.7 / 81.5 / 81.0 ps at SS, 66.2 / 47.9 / 50.3 ps at FF | 96.2 / 77.3 / 92.1 ps at SS, 79.6 / 53.2 / 56.7 ps at FF |
-| cross-ratio arrival difference | 100 ps | 86.1 ps at SS, 57.7 ps at FF | 88.3 ps at SS (shift mode 90.7), 56.3 ps at FF |
-| power in the workload (TT), partition / top's own | | 8.145 / 6.623 mW | 8.152 / 6.568 mW |
+| static IR drop, partition / top share | 0.5% / 2.5% | 0.264% / 1.32% | top 1.32%; both levels pass in sign-off |
+| insertion delay from the block pin, SS | 595 ps clk_core, 714 ps clk_h and clk_q | 452.4 / 450.3 / 449.3 ps | 433.5 / 426.5 / 426.7 ps |
+| clock skew within each clock, across partitions and top | 100 ps | 90.7 / 81.5 / 81.0 ps at SS, 66.2 / 47.9 / 50.3 ps at FF | 91.9 / 71.9 / 71.9 ps at SS, 66.6 / 46.9 / 48.4 ps at FF (shift mode `scan_clk` 93.1 / 67.5 ps) |
+| cross-ratio arrival difference | 100 ps | 86.1 ps at SS, 57.7 ps at FF | 81.7 ps at SS (shift mode 82.9), 54.3 ps at FF |
+| power in the workload (TT), partition / top's own | | 8.145 / 6.623 mW | 8.152 / 6.580 mW |
 | four-state run, scan flush through every chain | pass | pass (4 runs); partition 3 of 3, top 15 of 15 | same RTL; partition 3 of 3, top 15 of 15 |
 
 Earlier releases, their rebuild commands and their figures:
@@ -72,34 +70,30 @@ Earlier releases, their rebuild commands and their figures:
 
 ## Open
 
-- Release 1.3 is not signed off: a development run that passes every check,
-  its `--record`, the release run from a fresh clone and the repeat from a
-  second clone that shows the rebuild bit for bit have not been run.
-- Run 22 fails two of the project's checks, listed in `signoff/pending`: the
-  flat timing reads -1.6 ps of hold at SS in shift mode on `s_axil_wdata[21]`
-  into `u_register_port/w_data[21]` (the top's own sign-off reads +5.6 ps,
-  since its input delays refer to a later register than the flat's), and the
-  floorplan check finds the wire buffer `wire8692`, inserted by global route
-  repair after the spare clusters were spread, 26.1 um from the nearest
-  cluster against the plan's 25 um.
-- Run 22 misses release 1.2's margins (issue targets, not limits) in flat
-  skew (`clk_core` 96.2 ps at SS against 92, 79.6 ps at FF against 68;
-  `clk_q` 92.1 ps at SS), in cross-ratio in shift mode at SS (90.7 ps against
-  90) and in the top's shift-mode hold at FF (+2.2 ps against +5.0). The
-  partition's latest registers at FF, behind one write-FIFO entry gate, come
-  3.2 ps after release 1.2's (121.8 against 118.6 ps) after the trim at FF.
+- Release 1.3 is not signed off: the release run from a fresh clone of the
+  released commit (`make signoff`), its `--record` and `--release`, and the
+  repeat from a second clone that shows the rebuild bit for bit have not been
+  run, nor the top's `--record` of run 26. Run 26's top was built in folders
+  that carried earlier runs' stages forward (run 22's up to the spares
+  stage), not in one build from synthesis.
+- Against release 1.2's margins (issue targets, not limits), run 26 meets
+  every figure in the functional mode; in scan shift mode the flat skew of
+  `scan_clk` reads 93.1 ps at SS against 92 (the `clk_core` tree through the
+  scan clock port, 11 ps more insertion; release 1.2: 90.7 ps). The clock
+  trim estimates the functional skew only.
 - Targets missed after three attempts: synthesis 20,274 cells (18,000): the
   kit's scan flops have only QN; top cell area 3,737.1 um2 in release 1.2
   (3,550), before the spare cells; top power 6.623 mW in release 1.2 (6.08).
-- Weaknesses of the flow: shift-mode hold is repaired at global route only,
-  with a margin of 14.7 ps; the top's leaf trim and clock trim swap clock
-  buffers to a slower Vt without reading the clock pins' slew; no stage
-  repairs a clock wire on the extraction; the ECO stages' incremental
-  reroutes are not checked for clock nets off the clock layers (the clock
-  layer check runs before detailed routing); the partition views' setup and
-  hold constraints are scalars taken at about 14 ps of pin slew, and the top
-  buffers a pin only where the estimated error (0.30 ps per ps, from one
-  pin) would eat its margin.
+- Weaknesses of the flow: the top's leaf trim and clock trim swap clock
+  buffers to a slower Vt without reading the clock pins' slew; the leaf
+  balance at global route reads long clock wires late (the banks' gated
+  leaves 20 ps behind the median at FF there, 4 ps on the extraction), so it
+  acts on late leaves only beyond 22 ps; no stage repairs a clock wire on the
+  extraction; the ECO stages' incremental reroutes are not checked for clock
+  nets off the clock layers (the clock layer check runs before detailed
+  routing); the partition views' setup and hold constraints are scalars taken
+  at about 14 ps of pin slew, and the top buffers a pin only where the
+  estimated error (0.30 ps per ps, from one pin) would eat its margin.
 - Releases 1.1 and 1.2 do not rebuild bit for bit (the top parts at the scan
   restitching); the cause is fixed in `main`.
 - Current density at the bank stacks is not judged: neither the kit nor the
@@ -126,9 +120,8 @@ run, the partition flow through global placement and its spare cells with the
 floorplan, scan and spare check (and that check's failure on a broken
 database), `signoff run --early` on that database, and `signoff run --early`
 on the top's synthesized netlist. It passed in a fresh clone with an empty
-HOME at commit `f38c51b` in 1,216 s on 3 cores; later commits change the
-top's spares stage and ECO stages, which CI does not run, run records and the
-README only.
+HOME at commit `0498561` in 978 s on 3 cores; later commits change the
+top's ECO stage, which CI does not run, run records and the README only.
 
 `make signoff` rebuilds both levels from the sources (partition at 6 threads,
 top at 12, the counts at which the flow repeats) and runs the sign-off of each
