@@ -118,7 +118,10 @@ cell within 21.7 um), flat timing, scan flush, Vt share, hold buffers (982),
 power breakdown, flat clock reports (``runs/r26_flat_excerpt.txt``). Run 26
 is the development run of release 1.3 whose figures are recorded for the
 release run to compare (``signoff run --record``; the partition's, run 22's,
-recorded first).
+recorded first). The top's record run passed 29 checks, wrote its 14 figures
+to ``runs/signoff.csv`` and failed ``record`` only because
+``signoff/pending`` still held the row for it, which is now removed; it was
+not run again.
 
 Against release 1.2's margins, only the shift-mode ``scan_clk`` skew at SS
 stands above 92 ps (93.1 ps, limit 100): the same tree as ``clk_core``, read

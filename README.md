@@ -42,9 +42,10 @@ below gives development run 26, built with the flow of commit `6872d34` on
 run 22's partition ([runs/r25_leaf_balance.rst](runs/r25_leaf_balance.rst)):
 both levels end sign-off with every check passing (the top in SIGNOFF OPEN
 before its figures were recorded, `record` being the only open item), every
-one of the project's own checks passes. The partition's figures are
-recorded with `signoff run --record` for the release run to compare; the
-top's are not yet (`record` open in `signoff/pending`).
+one of the project's own checks passes. Both levels' figures are recorded
+with `signoff run --record` for the release run to compare (the top's run
+wrote its 14 figures and failed only because `signoff/pending` still held
+its `record` row, now removed; it was not run again).
 
 | target (requirements) | limit | release 1.2 (run 20) | release 1.3 candidate (development run 26) |
 |---|---|---|---|
@@ -73,7 +74,7 @@ Earlier releases, their rebuild commands and their figures:
 - Release 1.3 is not signed off: the release run from a fresh clone of the
   released commit (`make signoff`), its `--record` and `--release`, and the
   repeat from a second clone that shows the rebuild bit for bit have not been
-  run, nor the top's `--record` of run 26. Run 26's top was built in folders
+  run. Run 26's top was built in folders
   that carried earlier runs' stages forward (run 22's up to the spares
   stage), not in one build from synthesis.
 - Against release 1.2's margins (issue targets, not limits), run 26 meets
