@@ -199,9 +199,9 @@ below, counted from that copy's mean register arrival.
    * - ``core_rst_n``
      - ``clk_core``
      - 16 ``clk_core`` cycles
-     - Assert it alone at any time. A start capture whose ``bvalid`` is
-       launched before the seventh ``clk_core`` edge after release leaves
-       the channel in IDLE.
+     - Assert it alone at any time. A start capture that it meets waits
+       for the release, and a start readback holds its capture against it
+       from the third ``clk_core`` edge after the write is accepted.
    * - ``s_axil_aresetn``
      - ``clk_h``
      - 4 ``clk_h`` cycles

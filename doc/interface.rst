@@ -185,13 +185,22 @@ with more than one ends with SLVERR and does nothing.
   capture, latches the window and MAP_LENGTH, and the state becomes CAPTURE
   before ``bvalid`` rises. A start in CAPTURE or READBACK ends with SLVERR and
   does nothing. A start with a window past word 511 ends with SLVERR, sets
-  window_error and leaves the state as it was.
+  window_error and leaves the state as it was. A start that ``core_rst_n``
+  meets before the channel has taken it waits for the release and is then
+  taken, and its ``bvalid`` waits with it.
 * Stop capture in CAPTURE ends the capture on a whole step. In any other state
   it is ignored with OKAY.
 * Start readback is taken in DONE while no other readback runs, and the state
-  becomes READBACK. In any other case it ends with SLVERR and does nothing.
-  While ``m_axis_aresetn`` is asserted, ``bvalid`` of a start readback waits
-  for its release. When the readback ends, the channel is IDLE.
+  becomes READBACK before ``bvalid`` rises. In any other case it ends with
+  SLVERR and does nothing. While ``m_axis_aresetn`` is asserted, ``bvalid`` of
+  a start readback waits for its release. When the readback ends, the channel
+  is IDLE.
+* A start readback holds its channel's capture from the third ``clk_core``
+  edge after the ``clk_h`` edge H that accepts the write (the later of AW and
+  W). A ``core_rst_n`` first sampled low at edge H + 3 or later then leaves the
+  capture, its window and counts in place, and the readback is taken and runs
+  to its end. One sampled low up to edge H + 2 discards the capture as for any
+  channel that is not being read back, and the start ends with SLVERR.
 
 Writes to MAP_LENGTH, WINDOW_BASE, WINDOW_LENGTH and to the probe map, and
 reads of the probe map, end with SLVERR while the channel is in CAPTURE (a read
@@ -268,7 +277,9 @@ reset          clock       what it clears                                       
 rst_n          clk_core    everything, and the five dividers (assert with all three below)      16 clk_core cycles
 core_rst_n     clk_core    capture pipelines, FIFOs, holding buffers, bank arbiter,             16 clk_core cycles
                            evaluation port, capture descriptors, collision flags; every
-                           channel that is not being read back goes to IDLE
+                           channel goes to IDLE except one that is being read back or
+                           whose start readback holds it, which keeps its capture until
+                           the readback ends or m_axis_aresetn returns it to DONE
 s_axil_aresetn clk_h       register port, every clk_h register (MAP_LENGTH, window,             4 clk_h cycles
                            staging, flags); a running capture stops and ends in DONE
 m_axis_aresetn clk_q       decompressor, stream port and bank reader; a readback in             4 clk_q cycles
@@ -286,11 +297,6 @@ reset but ``rst_n`` touches the dividers, so the phase of ``clk_h`` and
 during a readback, the readback goes on: its bank reader drops the reads that
 were in flight and issues them again after release, and the stream still ends
 after the latched STEP_COUNT.
-
-The register port does not see ``core_rst_n``. A start capture whose ``bvalid``
-is launched while ``core_rst_n`` is asserted, or before the seventh ``clk_core``
-edge after E, is answered with OKAY but leaves the channel in IDLE. Send a
-start only after that edge, and read STATUS to see that it was taken.
 
 Evaluation bound
 ----------------
@@ -310,7 +316,8 @@ port                  dir   clock     function
 ===================== ===== ========= ==============================================================
 clk_core              in              clk_core, or scan_clk in scan shift
 rst_n                 in    clk_core  block reset, one register after the top pin
-core_rst_n            in    clk_core  core reset, one register after the top pin
+core_rst_n            in    clk_core  core reset, one register after the top pin, held high while
+                                      the channel's readback start waits or its readback runs
 h_rst_n               in    clk_h     register port reset, one register after the top pin
 test_mode             in
 scan_en               in    clk_core

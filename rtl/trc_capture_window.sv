@@ -33,15 +33,20 @@ module trc_capture_window (
     assign capture_address[lane] = lane_address[lane] + 8'(capture_written[lane]);
   end
 
-  // latch the window and restart both lane counters
+  // Latch the window at the start only. A core reset must leave it in place, because a capture under
+  // readback is read from it and is still guarded against evaluation writes.
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
-      base_half <= '0;
-      end_half <= '0;
-      lane_address <= '0;
-    end else if (window_load) begin
+    if (window_load) begin
       base_half <= window_base_half;
       end_half <= 9'(window_base_half) + window_length_half;
+    end
+  end
+
+  // restart both lane counters
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      lane_address <= '0;
+    end else if (window_load) begin
       lane_address[0] <= window_base_half;
       lane_address[1] <= window_base_half;
     end else begin

@@ -142,7 +142,7 @@ module trc_packer
 
   // keep the sticky flags
   always_ff @(posedge clk_core) begin
-    if (!core_reset_n || !h_reset_n || start) begin
+    if (!h_reset_n || start) begin
       overflow <= 1'b0;
       mask_overflow <= 1'b0;
     end else begin

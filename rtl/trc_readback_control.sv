@@ -4,12 +4,16 @@ module trc_readback_control
   import trc_pkg::*;
 (
   input  logic clk,
+  input  logic clk_core,
   input  logic stream_reset_n,
   input  logic block_reset_n,
+  input  logic core_reset_first_n,
 
   input  logic request,
   input  logic [1:0] request_channel,
   output logic taken,
+  output logic accepted,
+  output logic [CHANNELS-1:0] channel_core_reset_n,
 
   input  logic [CHANNELS-1:0] desc_valid,
   input  logic [CHANNELS-1:0][STEP_COUNT_BITS-1:0] desc_step_count,
@@ -26,19 +30,52 @@ module trc_readback_control
   output logic [CHANNELS-1:0] consumed
 );
 
+  logic decide;
   logic start;
   logic complete;
+  logic [CHANNELS-1:0] hold_wanted;
+  logic [CHANNELS-1:0] hold;
+  logic [CHANNELS-1:0] partition_reset_n;
 
-  // take a request once, on its first edge
-  assign start = request & ~taken & ~busy & desc_valid[request_channel];
+  // Keep a channel's partition out of the core reset while its readback start waits or its readback runs.
+  // The hold only begins while the partition is out of reset and the reset is not already on its way,
+  // so a partition that the reset has reached is never released early and its descriptor is never stale.
+  always_comb begin
+    for (int index = 0; index < CHANNELS; index++) begin
+      hold_wanted[index] = (request & (request_channel == 2'(index))) | (busy & (channel == 2'(index)));
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!block_reset_n) begin
+      hold <= '0;
+    end else begin
+      hold <= hold_wanted & (hold | ({CHANNELS{core_reset_first_n}} & partition_reset_n));
+    end
+  end
+
+  assign channel_core_reset_n = {CHANNELS{core_reset_first_n}} | hold;
+
+  // mirror the partitions' reset pin registers
+  always_ff @(posedge clk_core) begin
+    partition_reset_n <= channel_core_reset_n;
+  end
+
+  // decide a request once, on its first edge, and start only a held channel with a valid descriptor
+  assign decide = request & ~taken;
+  assign start = decide & ~busy & desc_valid[request_channel] & hold[request_channel];
   assign complete = busy & finished;
 
   always_ff @(posedge clk) begin
     if (!stream_reset_n) begin
       taken <= 1'b0;
+      accepted <= 1'b0;
       busy <= 1'b0;
     end else begin
       taken <= request;
+      if (decide) begin
+        accepted <= start;
+      end
       if (start) begin
         busy <= 1'b1;
       end else if (complete) begin
@@ -47,7 +84,7 @@ module trc_readback_control
     end
   end
 
-  // latch the descriptor and window so that a core reset cannot move the end
+  // latch the descriptor and window
   always_ff @(posedge clk) begin
     if (!stream_reset_n) begin
       channel <= '0;

@@ -5,6 +5,7 @@ module trc_register_port
 (
   input  logic clk,
   input  logic register_reset_n,
+  input  logic core_ready,
 
   input  logic [15:0] s_axil_awaddr,
   input  logic s_axil_awvalid,
@@ -48,6 +49,7 @@ module trc_register_port
   input  logic readback_busy,
   input  logic [1:0] readback_channel,
   input  logic readback_taken,
+  input  logic readback_accepted,
   input  logic [STEP_COUNT_BITS-1:0] readback_step_total,
   input  logic [WORD_COUNT_BITS-1:0] readback_word_total,
   input  logic [CHANNELS-1:0] consumed,
@@ -75,6 +77,7 @@ module trc_register_port
 
   typedef enum logic [3:0] {
     PORT_IDLE,
+    PORT_START_WAIT,
     PORT_SEND_WINDOW,
     PORT_SEND_START,
     PORT_ARM_WAIT,
@@ -88,6 +91,8 @@ module trc_register_port
 
   port_state_t port_state;
   logic [ARM_BITS-1:0] arm_count;
+  logic arm_start;
+  logic core_ready_h;
   logic [1:0] active_channel;
 
   logic aw_full;
@@ -146,6 +151,7 @@ module trc_register_port
     partition_mask_overflow <= ctl_mask_overflow;
     partition_step_count <= desc_step_count;
     partition_word_count <= desc_word_count;
+    core_ready_h <= core_ready;
   end
 
   // combine the partition state with the readback state
@@ -270,6 +276,7 @@ module trc_register_port
     if (!register_reset_n) begin
       port_state <= PORT_IDLE;
       arm_count <= '0;
+      arm_start <= 1'b0;
       active_channel <= '0;
       s_axil_bvalid <= 1'b0;
       s_axil_bresp <= RESPONSE_OKAY;
@@ -321,11 +328,15 @@ module trc_register_port
                     end else begin
                       s_axil_bvalid <= 1'b0;
                       window_error[write_channel] <= 1'b0;
-                      window_load[write_channel] <= 1'b1;
-                      ctl_valid[write_channel] <= 1'b1;
-                      ctl_addr <= CTL_MAP_LENGTH;
-                      ctl_wdata <= 10'(map_length[write_channel]);
-                      port_state <= PORT_SEND_WINDOW;
+                      if (core_ready_h) begin
+                        window_load[write_channel] <= 1'b1;
+                        ctl_valid[write_channel] <= 1'b1;
+                        ctl_addr <= CTL_MAP_LENGTH;
+                        ctl_wdata <= 10'(map_length[write_channel]);
+                        port_state <= PORT_SEND_WINDOW;
+                      end else begin
+                        port_state <= PORT_START_WAIT;
+                      end
                     end
                   end else if (control_value[1]) begin
                     if (write_state == STATE_CAPTURE) begin
@@ -334,6 +345,7 @@ module trc_register_port
                       ctl_addr <= CTL_COMMAND;
                       ctl_wdata <= 10'd2;
                       arm_count <= ARM_BITS'(CTL_ARM_LATENCY - 1);
+                      arm_start <= 1'b0;
                       port_state <= PORT_ARM_WAIT;
                     end
                   end else if (control_value[2]) begin
@@ -421,6 +433,17 @@ module trc_register_port
           end
         end
 
+        // hold a start while the core logic is in reset
+        PORT_START_WAIT: begin
+          if (core_ready_h) begin
+            window_load[active_channel] <= 1'b1;
+            ctl_valid[active_channel] <= 1'b1;
+            ctl_addr <= CTL_MAP_LENGTH;
+            ctl_wdata <= 10'(map_length[active_channel]);
+            port_state <= PORT_SEND_WINDOW;
+          end
+        end
+
         // forward the latched window length, then the start
         PORT_SEND_WINDOW: begin
           ctl_valid[active_channel] <= 1'b1;
@@ -434,15 +457,21 @@ module trc_register_port
           ctl_addr <= CTL_COMMAND;
           ctl_wdata <= 10'd1;
           arm_count <= ARM_BITS'(CTL_ARM_LATENCY - 1);
+          arm_start <= 1'b1;
           port_state <= PORT_ARM_WAIT;
         end
 
-        // hold bvalid until the partition acts on the command
+        // Hold bvalid until the partition acts on the command. Every start that the partition takes shows
+        // as CAPTURE at this edge, so a start without it was dropped by the core reset and is sent again.
         PORT_ARM_WAIT: begin
           if (arm_count == '0) begin
-            s_axil_bvalid <= 1'b1;
-            s_axil_bresp <= RESPONSE_OKAY;
-            port_state <= PORT_WRITE_RESPONSE;
+            if (arm_start && partition_state[active_channel] != STATE_CAPTURE) begin
+              port_state <= PORT_START_WAIT;
+            end else begin
+              s_axil_bvalid <= 1'b1;
+              s_axil_bresp <= RESPONSE_OKAY;
+              port_state <= PORT_WRITE_RESPONSE;
+            end
           end else begin
             arm_count <= arm_count - 1'b1;
           end
@@ -453,7 +482,7 @@ module trc_register_port
           if (readback_taken) begin
             readback_request <= 1'b0;
             s_axil_bvalid <= 1'b1;
-            s_axil_bresp <= RESPONSE_OKAY;
+            s_axil_bresp <= readback_accepted ? RESPONSE_OKAY : RESPONSE_SLVERR;
             port_state <= PORT_WRITE_RESPONSE;
           end
         end

@@ -118,6 +118,8 @@ module trc_top
   logic readback_start_request;
   logic [1:0] readback_start_channel;
   logic readback_taken;
+  logic readback_accepted;
+  logic [CHANNELS-1:0] channel_core_reset_n;
   logic readback_busy;
   logic [1:0] readback_channel;
   logic [STEP_COUNT_BITS-1:0] readback_step_total;
@@ -173,6 +175,7 @@ module trc_top
   trc_register_port u_register_port (
     .clk(clk_h),
     .register_reset_n(register_reset_n),
+    .core_ready(core_reset_n),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),
@@ -211,6 +214,7 @@ module trc_top
     .readback_busy(readback_busy),
     .readback_channel(readback_channel),
     .readback_taken(readback_taken),
+    .readback_accepted(readback_accepted),
     .readback_step_total(readback_step_total),
     .readback_word_total(readback_word_total),
     .consumed(consumed),
@@ -294,11 +298,15 @@ module trc_top
   // readback: control and decompressor on clk_q, bank reader on clk_core
   trc_readback_control u_readback_control (
     .clk(clk_q),
+    .clk_core(clk_root),
     .stream_reset_n(stream_reset_n),
     .block_reset_n(block_reset_n),
+    .core_reset_first_n(core_reset_first_n),
     .request(readback_start_request),
     .request_channel(readback_start_channel),
     .taken(readback_taken),
+    .accepted(readback_accepted),
+    .channel_core_reset_n(channel_core_reset_n),
     .desc_valid(desc_valid),
     .desc_step_count(desc_step_count),
     .desc_word_count(desc_word_count),
@@ -375,7 +383,7 @@ module trc_top
   trc_channel u_ch0 (
     .clk_core(clk_root),
     .rst_n(block_reset_first_n),
-    .core_rst_n(core_reset_first_n),
+    .core_rst_n(channel_core_reset_n[0]),
     .h_rst_n(host_reset_first_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -406,7 +414,7 @@ module trc_top
   trc_channel u_ch1 (
     .clk_core(clk_root),
     .rst_n(block_reset_first_n),
-    .core_rst_n(core_reset_first_n),
+    .core_rst_n(channel_core_reset_n[1]),
     .h_rst_n(host_reset_first_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -437,7 +445,7 @@ module trc_top
   trc_channel u_ch2 (
     .clk_core(clk_root),
     .rst_n(block_reset_first_n),
-    .core_rst_n(core_reset_first_n),
+    .core_rst_n(channel_core_reset_n[2]),
     .h_rst_n(host_reset_first_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -468,7 +476,7 @@ module trc_top
   trc_channel u_ch3 (
     .clk_core(clk_root),
     .rst_n(block_reset_first_n),
-    .core_rst_n(core_reset_first_n),
+    .core_rst_n(channel_core_reset_n[3]),
     .h_rst_n(host_reset_first_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
