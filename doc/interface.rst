@@ -85,6 +85,9 @@ the pipeline at edge ``t + 4`` with ``eval_rsp_valid`` at 1. A write gives no
 response. The port takes one request a cycle and never refuses one. A read
 returns the word as written by every request sampled before it.
 
+After ``rst_n``, requests sampled up to edge 0 are ignored, and the one sampled
+at edge 1 is served when ``core_rst_n`` is high by edge 0.
+
 Let edge L be the first edge at which ``core_rst_n`` is sampled low, and edge E
 the first edge after it at which ``core_rst_n`` is sampled high. Requests
 sampled from L to E are ignored (no write, no response). Reads sampled at
@@ -101,7 +104,9 @@ AXI4-Lite register port (north edge)
 ``rresp[1:0]``, ``rvalid``, ``rready`` and ``s_axil_aresetn``, all on
 ``clk_h``, following AXI4-Lite. AW and W may come in either order or together.
 The port takes one transaction at a time. When a read and a whole write (AW and
-W both received) are waiting at one edge, the write is taken first. AW, W and
+W both received) are waiting at one edge, the write is taken first. A read that
+waits beside a write of which only AW or only W has arrived is taken, and the
+write is taken once it is whole. AW, W and
 AR each have a holding register for one transfer. Its ready is 0 from the edge
 that accepts a transfer up to the edge that takes the response of that
 transaction (``bvalid`` and ``bready`` for AW and W, ``rvalid`` and ``rready``
@@ -145,7 +150,7 @@ offset       name             type description
 ============ ================ ==== ======================================================================
 0x0000       ID               RO   0x54524301
 0x0004       PARAMS           RO   [7:0] P, [11:8] channels (4), [23:16] FIFO words a lane (8)
-0x0008       READBACK         RO   [0] busy, [2:1] channel being read back
+0x0008       READBACK         RO   [0] busy, [2:1] channel being read back (valid while busy is 1)
 ch + 0x00    CONTROL          WO   [0] start capture, [1] stop capture, [2] start readback
 ch + 0x04    STATUS           RO   [1:0] state, [4] overflow, [5] mask_overflow, [6] collision,
                                    [7] window_error
@@ -177,14 +182,18 @@ value name       meaning
 3     READBACK   the capture is being sent on the stream
 ===== ========== ===============================================================================
 
-CONTROL bits act as follows. Only one bit may be set in a write, and a write
-with more than one ends with SLVERR and does nothing.
+CONTROL bits act as follows. Only bits [2:0] are read, and only when
+``wstrb[0]`` is 1, so bits [31:3] are ignored and a write with ``wstrb[0]`` at
+0 gives no command, with OKAY (0x9 starts a capture, and 0x8 does nothing).
+Only one of bits [2:0] may be set, and a write with more than one ends with
+SLVERR and does nothing.
 
 * Start capture is taken in IDLE and DONE when WINDOW_BASE + WINDOW_LENGTH is
   at most 512. It clears the channel's flags and counts, discards an unread
   capture, latches the window and MAP_LENGTH, and the state becomes CAPTURE
-  before ``bvalid`` rises. A start in CAPTURE or READBACK ends with SLVERR and
-  does nothing. A start with a window past word 511 ends with SLVERR, sets
+  before ``bvalid`` rises. The state is checked first: a start in CAPTURE or
+  READBACK ends with SLVERR and does nothing, whatever the window. In IDLE or
+  DONE, a start with a window past word 511 ends with SLVERR, sets
   window_error and leaves the state as it was. A start that ``core_rst_n``
   meets before the channel has taken it waits for the release and is then
   taken, and its ``bvalid`` waits with it.
@@ -257,7 +266,7 @@ evaluation read inside a window                            returns the word as s
 probe-map access while the channel captures                SLVERR, no effect, read data 0
 readback start while the channel captures                  SLVERR, no effect
 capture start while the channel captures or reads back     SLVERR, no effect
-capture start with WINDOW_BASE + WINDOW_LENGTH above 512   SLVERR, window_error set
+capture start (IDLE or DONE) with window past word 511     SLVERR, window_error set
 capture that reaches the end of its window                 ends on the last step that fits with its flush; the last word stays inside
 second readback start while one runs (any channel)         SLVERR, no effect
 read and write at one AXI4-Lite edge                       the write is taken first
@@ -281,7 +290,8 @@ core_rst_n     clk_core    capture pipelines, FIFOs, holding buffers, bank arbit
                            whose start readback holds it, which keeps its capture until
                            the readback ends or m_axis_aresetn returns it to DONE
 s_axil_aresetn clk_h       register port, every clk_h register (MAP_LENGTH, window,             4 clk_h cycles
-                           staging, flags); a running capture stops and ends in DONE
+                           staging, flags); a running capture stops and ends in DONE, an
+                           unread capture stays in DONE and a readback goes on
 m_axis_aresetn clk_q       decompressor, stream port and bank reader; a readback in             4 clk_q cycles
                            progress is abandoned and its channel returns to DONE
 ============== =========== ==================================================================== ======================
@@ -348,9 +358,7 @@ desc_word_count[9:0]  out   clk_q
 The capture descriptor carries the counts that the readback needs and no
 flags: overflow and mask_overflow reach the host as STATUS[4] and STATUS[5]
 from ``ctl_overflow`` and ``ctl_mask_overflow``, which the register port
-samples in ``clk_h``. Earlier netlists also had ``clk_q`` copies of the two
-flags on the descriptor, which nothing at the top read; they were removed
-with their registers.
+samples in ``clk_h``.
 
 The partition's control and capture timing, as its own bench checks it:
 

@@ -133,8 +133,9 @@ End of a capture
 A capture ends at a window-full step, a lost step, a stop command or
 ``s_axil_aresetn``. The packer then flushes its last partial word, the lanes
 drain to the banks, and once every credit has come back the partition copies
-the step count, the word count and its flags into its ``clk_q`` capture
-descriptor and reports the state DONE.
+the step count and the word count into its ``clk_q`` capture descriptor and
+reports the state DONE. The flags reach STATUS through ``ctl_overflow`` and
+``ctl_mask_overflow``.
 
 Banks and the evaluation port
 -----------------------------
@@ -183,8 +184,9 @@ Readback
 --------
 
 A readback is started by a register write for a channel in DONE. At the start
-the top latches the channel's descriptor (step count, word count) and window,
-so a later ``core_rst_n`` cannot change where the readback ends. The bank
+the top latches the channel's descriptor (step count, word count) and the
+window that the capture latched, so a later ``core_rst_n`` cannot change where
+the readback ends. The bank
 reader (``clk_core``) fetches words ``0`` to ``WORD_COUNT - 1`` from the bank
 pair into a prefetch buffer, giving way to evaluation traffic and to capture
 writes of other channels. When ``core_rst_n`` clears reads in flight, the
