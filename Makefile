@@ -16,7 +16,7 @@ export FLOW_HOME
 
 .PHONY: help ci floorplan-final mutants-channel handoff-views handoff handoff-sdc model-test cases check-cases bench bench-top bench-channel mutants coverage \
   coverage-top coverage-channel \
-  early early-top fourstate scan-flush vt-share top-picture signoff power-breakdown top-hold-buffers
+  early early-top fourstate scan-flush vt-share vt-share-bad top-picture signoff power-breakdown top-hold-buffers
 
 help:
 	@echo "make ci          checks run on every landing (see .ci/run)"
@@ -151,6 +151,17 @@ vt-share: $(CHANNEL_BUILD)/9_final.odb $(TOP_BUILD)/final.odb
 	set -o pipefail; CHECK_DB=$(CHANNEL_BUILD)/9_final.odb openroad -exit -no_init scripts/vt_share.tcl | grep vt_share
 	set -o pipefail; CHECK_DB=$(TOP_BUILD)/final.odb openroad -exit -no_init scripts/vt_share.tcl | grep vt_share
 
+# the Vt share check on the placed partition, and its failure on a copy with 40% of the cells in SLVT
+vt-share-bad: $(CHANNEL_BUILD)/5_4_spares.odb
+	set -o pipefail; CHECK_DB=$< openroad -exit -no_init scripts/vt_share.tcl | grep vt_share
+	set -o pipefail; CHECK_DB=$< BAD_DB=$(CHANNEL_BUILD)/vt_bad.odb openroad -exit -no_init \
+	  tests/cases/vt_share/raise_slvt.tcl | grep raise_slvt
+	CHECK_DB=$(CHANNEL_BUILD)/vt_bad.odb openroad -exit -no_init scripts/vt_share.tcl > $(CHANNEL_LOGS)/vt_bad.log 2>&1; \
+	  test $$? -ne 0
+	@grep "^vt_share: FAIL, SLVT .* of the logic cells" $(CHANNEL_LOGS)/vt_bad.log
+	@! grep -q "of the cell area is above" $(CHANNEL_LOGS)/vt_bad.log
+	@echo "Vt share check: the database with too many SLVT cells fails on the count, as it must"
+
 # placement picture of the final top with the partition's cells drawn in each copy (doc/images)
 top-picture: $(CHANNEL_BUILD)/9_final.odb $(TOP_BUILD)/final.odb scripts/placement_boxes.tcl scripts/placement_picture.py
 	mkdir -p build/pictures
@@ -171,7 +182,7 @@ power-breakdown: $(CHANNEL_BUILD)/9_final.odb $(TOP_BUILD)/final.odb
 	  --out build/breakdown/breakdown.txt
 
 # checks of every landing
-ci: model-test check-cases bench mutants coverage fourstate channel-ci early-top
+ci: model-test check-cases bench mutants coverage fourstate channel-ci vt-share-bad early-top
 
 # every check on every level, from the sources
 signoff: model-test check-cases fourstate channel-signoff top-signoff flat-timing flat-clock-report scan-flush \

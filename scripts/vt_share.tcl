@@ -56,9 +56,20 @@ foreach row [$block getRows] {
 puts [format "vt_share: utilization %.1f%% (%.1f um2 of cells in %.1f um2 of rows)" \
   [expr {100.0 * $core_cells / $row_area}] $core_cells $row_area]
 
-set slvt_pct [expr {100.0 * [dict get $area SL] / $core_cells}]
-if {$slvt_pct > $slvt_limit_pct} {
-  puts [format "vt_share: FAIL, SLVT %.1f%% of the cell area is above %.1f%%" $slvt_pct $slvt_limit_pct]
+# Judge the SLVT share of the logic cells by count, which the requirements limit, and by area as well
+set slvt_count_pct [expr {100.0 * [dict get $counts SL] / $cell_count}]
+set slvt_area_pct [expr {100.0 * [dict get $area SL] / $core_cells}]
+set failed 0
+if {$slvt_count_pct > $slvt_limit_pct} {
+  puts [format "vt_share: FAIL, SLVT %.1f%% of the logic cells is above %.1f%%" $slvt_count_pct $slvt_limit_pct]
+  set failed 1
+}
+if {$slvt_area_pct > $slvt_limit_pct} {
+  puts [format "vt_share: FAIL, SLVT %.1f%% of the cell area is above %.1f%%" $slvt_area_pct $slvt_limit_pct]
+  set failed 1
+}
+if {$failed} {
   exit 1
 }
-puts [format "vt_share: PASS, SLVT %.1f%% of the cell area, at most %.1f%%" $slvt_pct $slvt_limit_pct]
+puts [format "vt_share: PASS, SLVT %.1f%% of the logic cells and %.1f%% of their area, each at most %.1f%%" \
+  $slvt_count_pct $slvt_area_pct $slvt_limit_pct]
