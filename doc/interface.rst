@@ -194,9 +194,11 @@ SLVERR and does nothing.
   before ``bvalid`` rises. The state is checked first: a start in CAPTURE or
   READBACK ends with SLVERR and does nothing, whatever the window. In IDLE or
   DONE, a start with a window past word 511 ends with SLVERR, sets
-  window_error and leaves the state as it was. A start that ``core_rst_n``
-  meets before the channel has taken it waits for the release and is then
-  taken, and its ``bvalid`` waits with it.
+  window_error and leaves the state as it was. When ``core_rst_n`` is sampled
+  low at any edge from the write's acceptance to the edge before the one that
+  launches ``bvalid``, the start waits for the release and is then taken, so
+  the state is CAPTURE when ``bvalid`` rises. A ``core_rst_n`` first sampled
+  low at that edge or later ends the capture like any other.
 * Stop capture in CAPTURE ends the capture on a whole step. In any other state
   it is ignored with OKAY.
 * Start readback is taken in DONE while no other readback runs, and the state

@@ -92,6 +92,7 @@ module trc_register_port
   port_state_t port_state;
   logic [ARM_BITS-1:0] arm_count;
   logic arm_start;
+  logic start_reset_seen;
   logic core_ready_h;
   logic [1:0] active_channel;
 
@@ -277,6 +278,7 @@ module trc_register_port
       port_state <= PORT_IDLE;
       arm_count <= '0;
       arm_start <= 1'b0;
+      start_reset_seen <= 1'b0;
       active_channel <= '0;
       s_axil_bvalid <= 1'b0;
       s_axil_bresp <= RESPONSE_OKAY;
@@ -446,6 +448,7 @@ module trc_register_port
 
         // forward the latched window length, then the start
         PORT_SEND_WINDOW: begin
+          start_reset_seen <= ~core_ready;
           ctl_valid[active_channel] <= 1'b1;
           ctl_addr <= CTL_WINDOW_LENGTH;
           ctl_wdata <= {window_length_stored[active_channel], 1'b0};
@@ -453,6 +456,7 @@ module trc_register_port
         end
 
         PORT_SEND_START: begin
+          start_reset_seen <= start_reset_seen | ~core_ready;
           ctl_valid[active_channel] <= 1'b1;
           ctl_addr <= CTL_COMMAND;
           ctl_wdata <= 10'd1;
@@ -462,10 +466,12 @@ module trc_register_port
         end
 
         // Hold bvalid until the partition acts on the command. Every start that the partition takes shows
-        // as CAPTURE at this edge, so a start without it was dropped by the core reset and is sent again.
+        // as CAPTURE at this edge. A start without it was dropped by the core reset, and one that a core
+        // reset met on its way may have been ended by it, so both are sent again after the release.
         PORT_ARM_WAIT: begin
+          start_reset_seen <= start_reset_seen | ~core_ready;
           if (arm_count == '0) begin
-            if (arm_start && partition_state[active_channel] != STATE_CAPTURE) begin
+            if (arm_start && (partition_state[active_channel] != STATE_CAPTURE || start_reset_seen || !core_ready)) begin
               port_state <= PORT_START_WAIT;
             end else begin
               s_axil_bvalid <= 1'b1;
