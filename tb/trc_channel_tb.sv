@@ -15,9 +15,10 @@ module trc_channel_tb;
   localparam int ERROR_LIMIT = 20;
   localparam int STREAM_LIMIT = WINDOW_WORDS * WORD_BITS;
 
-  // lane stalls of the evaluation port, at most 12 accesses to a bank in 36 cycles
+  // lane stalls of the evaluation port: none, at most 12 accesses to a bank in 36 cycles, or one lane's bank held
   localparam int STALL_OFF = 0;
   localparam int STALL_BOUND = 1;
+  localparam int STALL_HOLD = 2;
   localparam int BOUND_ACCESSES = 12;
   localparam int BOUND_CYCLES = 36;
 
@@ -164,6 +165,7 @@ module trc_channel_tb;
   logic [1:0] credit_stage = '0;
   int stall_mode = STALL_OFF;
   int stall_phase [2] = '{0, 0};
+  int held_lane = 0;
 
   // Drive the top-side outputs a little after each edge.
   always @(posedge clk_core) begin
@@ -183,6 +185,9 @@ module trc_channel_tb;
   function automatic logic bank_stalled(int lane, longint at_edge);
     if (stall_mode == STALL_BOUND) begin
       return ((at_edge + longint'(stall_phase[lane])) % BOUND_CYCLES) < BOUND_ACCESSES;
+    end
+    if (stall_mode == STALL_HOLD) begin
+      return lane == held_lane;
     end
     return 1'b0;
   endfunction
@@ -227,6 +232,22 @@ module trc_channel_tb;
 
   // last control state seen at a clk_h edge
   int seen_state = MODEL_IDLE;
+
+  // The sticky flags outside a capture: set by the capture that ended, cleared by a start and by h_rst_n, and
+  // kept by core_rst_n. They are judged in IDLE and DONE while known, from the settle edge on.
+  logic flags_known = 1'b0;
+  logic expected_overflow = 1'b0;
+  logic expected_mask_overflow = 1'b0;
+  longint flags_settle_edge = 0;
+  logic flags_reported = 1'b0;
+
+  function automatic void expect_flags(logic known, logic overflow, logic mask_overflow, longint settle_edge);
+    flags_known = known;
+    expected_overflow = overflow;
+    expected_mask_overflow = mask_overflow;
+    flags_settle_edge = settle_edge;
+    flags_reported = 1'b0;
+  endfunction
 
   // Form the probed vector of a result, and tell whether its mask selects more than P bits.
   function automatic logic [PROBE_BITS-1:0] compact(logic [RESULT_BITS-1:0] data, logic [RESULT_BITS-1:0] mask,
@@ -295,6 +316,7 @@ module trc_channel_tb;
     previous = '0;
     seen_words[0].delete();
     seen_words[1].delete();
+    expect_flags(1'b0, 1'b0, 1'b0, at_edge);
     change_state(MODEL_CAPTURE, at_edge);
   endfunction
 
@@ -368,6 +390,7 @@ module trc_channel_tb;
     done_steps = captured;
     done_words = words;
     captures_done++;
+    expect_flags(1'b1, 1'b0, mask_flag, at_edge);
     ending = refused ? "a full window" : "a stop";
     note($sformatf("capture %0d done after %s: %0d steps entered, %0d captured, %0d words, %0d wrong", captures_done,
                    ending, entered, captured, words, wrong));
@@ -379,6 +402,7 @@ module trc_channel_tb;
     longint at_edge;
     logic credit_write;
     int read_now;
+    string reset_text;
     at_edge = edges + 1;
 
     // core reset: the partition and the top's buffers start again empty
@@ -389,8 +413,26 @@ module trc_channel_tb;
       map_pending = 1'b0;
       read_kind.delete();
       read_addr.delete();
+
+      // A capture that the reset ends keeps the flags its steps set, known here only when none set one.
+      if (model_state == MODEL_CAPTURE) begin
+        expect_flags(!mask_flag, 1'b0, 1'b0, at_edge + 4);
+      end
       if (model_state != MODEL_IDLE) begin
         change_state(MODEL_IDLE, at_edge);
+      end
+    end
+
+    // sticky flags in IDLE and DONE, also while core_rst_n is asserted
+    if (checking && sample_h) begin
+      if (!h_rst_n && model_state != MODEL_CAPTURE) begin
+        expect_flags(1'b1, 1'b0, 1'b0, at_edge + 4);
+      end else if (flags_known && !flags_reported && model_state != MODEL_CAPTURE && at_edge > flags_settle_edge
+                   && (ctl_overflow !== expected_overflow || ctl_mask_overflow !== expected_mask_overflow)) begin
+        reset_text = core_rst_n ? "" : " with core_rst_n asserted";
+        fail($sformatf("ctl_overflow %b ctl_mask_overflow %b in state %0d%s, expected %b %b", ctl_overflow, ctl_mask_overflow,
+                       model_state, reset_text, expected_overflow, expected_mask_overflow));
+        flags_reported = 1'b1;
       end
     end
     if (checking && at_edge > quiet_until) begin
@@ -623,6 +665,7 @@ module trc_channel_tb;
     core_rst_n = 1'b1;
     h_rst_n = 1'b1;
     cycles(8);
+    expect_flags(1'b1, 1'b0, 1'b0, edges);
     checking = 1'b1;
   endtask
 
@@ -771,6 +814,7 @@ module trc_channel_tb;
     stop_capture();
     wait_state(MODEL_DONE, 300);
     cycles(20);
+    test_flags_across_reset();
   endtask
 
   task automatic to_h_edge_next();
@@ -778,6 +822,111 @@ module trc_channel_tb;
       @(posedge clk_core);
       #(APPLY_DELAY);
     end while (last_h_edge != edges);
+  endtask
+
+  task automatic pulse_core_reset();
+    core_rst_n = 1'b0;
+    cycles(RESET_CYCLES);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_h_reset();
+    to_h_edge();
+    h_rst_n = 1'b0;
+    repeat (4) to_h_edge_next();
+    h_rst_n = 1'b1;
+  endtask
+
+  // Wait for ctl_state at clk_h edges, for use while the model's checks rest.
+  task automatic wait_ctl_state(int state, int limit);
+    for (int waited = 0; waited < limit; waited++) begin
+      to_h_edge_next();
+      if (ctl_state === 2'(state)) return;
+    end
+    fail($sformatf("ctl_state still %0d after %0d clk_h cycles, waiting for %0d", ctl_state, limit, state));
+  endtask
+
+  task automatic check_flag_pins(logic overflow, logic mask_overflow, string what);
+    if (ctl_overflow !== overflow || ctl_mask_overflow !== mask_overflow) begin
+      fail($sformatf("ctl_overflow %b ctl_mask_overflow %b %s, expected %b %b", ctl_overflow, ctl_mask_overflow, what,
+                     overflow, mask_overflow));
+    end
+  endtask
+
+  // An entry of the lowest P + 9 bits, of which the partition keeps the lowest P and sets mask_overflow.
+  function automatic logic [RESULT_BITS-1:0] wide_mask();
+    return {{(RESULT_BITS - PROBE_BITS - 9){1'b0}}, {(PROBE_BITS + 9){1'b1}}};
+  endfunction
+
+  // overflow and mask_overflow survive core_rst_n, and are cleared by the next start and by h_rst_n
+  task automatic test_flags_across_reset();
+    int saved_mode;
+
+    note("mask_overflow kept by core_rst_n in DONE, then cleared by the next start");
+    map_table[0] = wide_mask();
+    start_capture(1, 64);
+    send_steps(10, 100, 8);
+    stop_capture();
+    wait_state(MODEL_DONE, 200);
+    pulse_core_reset();
+    cycles(8);
+    check_flag_pins(1'b0, 1'b1, "after core_rst_n in DONE");
+    if (ctl_state !== 2'(MODEL_IDLE)) begin
+      fail($sformatf("ctl_state %0d after core_rst_n in DONE, expected IDLE", ctl_state));
+    end
+    map_table[0] = {{(RESULT_BITS - PROBE_BITS){1'b0}}, {PROBE_BITS{1'b1}}};
+    start_capture(1, 64);
+    cycles(8);
+    check_flag_pins(1'b0, 1'b0, "after a start that follows mask_overflow and core_rst_n");
+    send_steps(10, 100, 8);
+    stop_capture();
+    wait_state(MODEL_DONE, 200);
+
+    note("mask_overflow cleared by h_rst_n in DONE");
+    map_table[0] = wide_mask();
+    start_capture(1, 64);
+    send_steps(10, 100, 8);
+    stop_capture();
+    wait_state(MODEL_DONE, 200);
+    pulse_h_reset();
+    cycles(8);
+    check_flag_pins(1'b0, 1'b0, "after h_rst_n in DONE");
+
+    // The model does not follow a lost step, so its checks rest from the start to the core reset.
+    note("overflow kept by core_rst_n, from a step lost while lane 0's bank is held, then cleared by the next start");
+    fill_map(0);
+    checking = 1'b0;
+    saved_mode = stall_mode;
+    held_lane = 0;
+    stall_mode = STALL_HOLD;
+    start_capture(1, 512);
+    send_steps(100, 100, 40);
+    stall_mode = saved_mode;
+    wait_ctl_state(MODEL_DONE, 400);
+    check_flag_pins(1'b1, 1'b0, "after a step lost with lane 0's bank held");
+    core_rst_n = 1'b0;
+    for (int cycle = 0; cycle < RESET_CYCLES; cycle++) begin
+      cycles(1);
+      if (ctl_overflow !== 1'b1) begin
+        fail($sformatf("ctl_overflow %b %0d cycles into core_rst_n, expected 1", ctl_overflow, cycle + 1));
+        break;
+      end
+    end
+    core_rst_n = 1'b1;
+    cycles(8);
+    check_flag_pins(1'b1, 1'b0, "after core_rst_n in DONE");
+    if (ctl_state !== 2'(MODEL_IDLE)) begin
+      fail($sformatf("ctl_state %0d after core_rst_n in DONE, expected IDLE", ctl_state));
+    end
+    expect_flags(1'b1, 1'b1, 1'b0, edges);
+    checking = 1'b1;
+    start_capture(9, 512);
+    cycles(8);
+    check_flag_pins(1'b0, 1'b0, "after a start that follows overflow and core_rst_n");
+    send_steps(40, 80, 8);
+    stop_capture();
+    wait_state(MODEL_DONE, 200);
+    cycles(20);
   endtask
 
   // random captures, with the lanes' banks free or stalled at the evaluation bound

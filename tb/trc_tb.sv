@@ -212,11 +212,14 @@ module trc_tb;
     axil_bvalid_before = s_axil_bvalid === 1'b1;
   end
 
-  // Record edge E of the last core_rst_n pulse, the first edge that samples it high.
+  // Record edges L and E of the last core_rst_n pulse, the first edge that samples it low and the first that
+  // samples it high again.
+  longint core_assert_edge = 0;
   longint core_release_edge = 0;
   logic core_rst_n_before = 1'b0;
 
   always @(posedge sample_core) begin
+    if (core_rst_n === 1'b0 && core_rst_n_before) core_assert_edge = u_clock.edges + 1;
     if (core_rst_n === 1'b1 && !core_rst_n_before) core_release_edge = u_clock.edges + 1;
     core_rst_n_before = core_rst_n === 1'b1;
   end
@@ -244,6 +247,7 @@ module trc_tb;
       "basic": return 32.0;
       "registers": return 36.0;
       "overload": return 30.0;
+      "core_reset": return 60.0;
       default: return 15.0;
     endcase
   endfunction

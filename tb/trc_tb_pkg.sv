@@ -55,8 +55,8 @@ package trc_tb_pkg;
   localparam int LANE_WORDS = 8;
   localparam int HOLD_WORDS = 4;
 
-  // last edge after E whose start capture bvalid still comes with a lost start
-  localparam int START_LOST_AFTER_RELEASE = 6;
+  // first edge after H, the edge that accepts a start readback, at which core_rst_n leaves its capture in place
+  localparam int READBACK_HOLD_EDGE = 3;
 
   // bench timing, in ns from a rising edge
   localparam real DRIVE_DELAY = 0.1;

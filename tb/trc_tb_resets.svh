@@ -30,16 +30,17 @@
     u_eval.issue(write, bank, address, data, at_edge, tag);
   endtask
 
-  // Place the bvalid of a start capture at edge E + offset of a core_rst_n pulse, and check the state that
-  // follows. The register port does not see core_rst_n, so a start that reaches the partition before its
-  // reset has ended is lost with OKAY. The write is issued on a clk_h edge, as in start_latency, and the
-  // pulse is moved by one clk_core cycle to reach the other phase of E.
-  task start_around_release(input int channel, input int latency, input int offset, input int expected);
+  // Issue a start capture where its bvalid would launch at edge E + offset of a core_rst_n pulse, from the
+  // start latency measured first. A start that the pulse meets before the channel has taken it waits for the
+  // release, so its bvalid may come later than aimed but never earlier, and the channel then captures. The
+  // write is issued on a clk_h edge, as in start_latency, and the pulse is moved by one clk_core cycle to
+  // reach the other phase of E.
+  task start_around_release(input int channel, input int latency, input int offset);
     int response;
     int early;
     int wait_cycles;
-    logic [31:0] status;
-    longint base;
+    longint bvalid_edge;
+    string what;
 
     early = ((latency - RESET_CORE_CYCLES - 1 - offset) % 2 + 2) % 2;
     wait_cycles = offset + RESET_CORE_CYCLES + 1 + early - latency;
@@ -48,7 +49,6 @@
       wait_cycles += 2;
     end
     h_cycles(1);
-    base = u_clock.edges;
     fork
       begin
         if (wait_cycles > 0) core_cycles(wait_cycles);
@@ -59,21 +59,16 @@
         pulse_core_reset();
       end
     join
-    expect_response(response, RESPONSE_OKAY, $sformatf("start capture with bvalid at E + %0d", offset));
-    if (axil_bvalid_edge - core_release_edge != offset) begin
-      fail($sformatf("channel %0d: bvalid of the start launched at E + %0d, the bench aimed at E + %0d", channel,
-                     axil_bvalid_edge - core_release_edge, offset));
+    bvalid_edge = axil_bvalid_edge;
+    what = $sformatf("with bvalid aimed at E + %0d", offset);
+    expect_response(response, RESPONSE_OKAY, $sformatf("start capture of channel %0d %s", channel, what));
+    if (bvalid_edge - core_release_edge < offset) begin
+      fail($sformatf("channel %0d: bvalid of the start launched at E + %0d, before E + %0d where the bench aimed it",
+                     channel, bvalid_edge - core_release_edge, offset));
     end
-    core_cycles(20);
-    read_status(channel, status);
-    if (int'(status[1:0]) != expected) begin
-      fail($sformatf("channel %0d: state %s after a start with bvalid at E + %0d (E at edge %0d), expected %s", channel,
-                     state_name(int'(status[1:0])), offset, core_release_edge, state_name(expected)));
-    end
-    if (status[1:0] == 2'(STATE_CAPTURE)) begin
-      register_write(channel_address(channel, OFFSET_CONTROL), COMMAND_STOP, RESPONSE_OKAY, "stop capture");
-      wait_state(channel, STATE_DONE, 100, "after a start beside core_rst_n", 4'b0001 << STATE_CAPTURE);
-    end
+    check_start_taken(channel, what);
+    note($sformatf("channel %0d: start capture %s, bvalid launched at E %s", channel, what,
+                   offset_text(bvalid_edge - core_release_edge)));
   endtask
 
   // Measure the edges from a write issued on a clk_h edge to the bvalid of its start capture.
@@ -222,16 +217,522 @@
     u_eval.drain();
     check_scratch("after core_rst_n");
 
-    // start captures with bvalid inside the pulse, and at the last edge that loses them and the first that does not
+    // start captures with bvalid aimed inside the pulse and just after it, all of which must be taken
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      random_window(channel, 100, 64, low_entry());
+    end
     for (int channel = 0; channel < CHANNELS; channel++) begin
       int latency;
       start_latency(channel, latency);
-      start_around_release(channel, latency, -2, STATE_IDLE);
-      start_around_release(channel, latency, START_LOST_AFTER_RELEASE, STATE_IDLE);
-      start_around_release(channel, latency, START_LOST_AFTER_RELEASE + 1, STATE_CAPTURE);
+      start_around_release(channel, latency, -2);
+      start_around_release(channel, latency, 6);
+      start_around_release(channel, latency, 7);
     end
-    note($sformatf("start captures checked on every channel with bvalid at E - 2 and E + %0d (lost) and E + %0d (taken)",
-                   START_LOST_AFTER_RELEASE, START_LOST_AFTER_RELEASE + 1));
+    note("start captures checked on every channel with bvalid aimed at E - 2, E + 6 and E + 7: all taken");
+
+    // starts and captures that core_rst_n meets
+    measure_handshake();
+    readback_starts_across_reset();
+    start_captures_across_reset();
+    readback_reset_then_stream_reset(1, 0, 512);
+    readback_reset_then_stream_reset(2, 168, 344);
+    readback_waiting_across_reset(3);
+    readback_waiting_across_reset(0);
+    collision_after_reset(3, 200);
+    collision_after_reset(0, 40);
+    flags_across_reset(1);
+  endtask
+
+  // probe-map entries: the lowest P bits, and the lowest P + 9 bits, of which the lowest P are kept
+  function logic [127:0] low_entry();
+    return (128'd1 << probe_bits) - 128'd1;
+  endfunction
+
+  function logic [127:0] wide_entry();
+    return (128'd1 << (probe_bits + 9)) - 128'd1;
+  endfunction
+
+  function string offset_text(input longint offset);
+    return (offset < 0) ? $sformatf("- %0d", -offset) : $sformatf("+ %0d", offset);
+  endfunction
+
+  // clk_core edges from a write issued on a clk_h edge to the edge H that accepts its AW and W
+  int handshake_latency = 4;
+
+  function longint handshake_edge();
+    return (axil_aw_edge > axil_w_edge) ? axil_aw_edge : axil_w_edge;
+  endfunction
+
+  task measure_handshake();
+    longint issue;
+    h_cycles(1);
+    issue = u_clock.edges;
+    register_write(16'h000C, 32'd0, RESPONSE_OKAY, "to an unlisted address");
+    handshake_latency = int'(handshake_edge() - issue);
+    note($sformatf("AW and W of a write issued on a clk_h edge accepted %0d clk_core edges later", handshake_latency));
+  endtask
+
+  // Write so that a core_rst_n pulse is first sampled low at edge L = H + offset, where H accepts the write's
+  // AW and W. Phase 1 moves H by two clk_core edges against clk_q.
+  task write_around_reset(input logic [15:0] address, input logic [31:0] data, input int offset, input int phase,
+                          output int response);
+    int lead;
+    int write_wait;
+    int reset_wait;
+
+    q_cycles(1);
+    if (phase > 0) h_cycles(1);
+
+    // A pulse begun at a drive point is first sampled low at the next edge. Whole clk_q cycles before the
+    // write keep the phase of H.
+    lead = handshake_latency + offset - 1;
+    write_wait = (lead < 0) ? 4 * ((3 - lead) / 4) : 0;
+    reset_wait = write_wait + lead;
+    fork
+      begin
+        if (write_wait > 0) core_cycles(write_wait);
+        u_master.write(address, data, response);
+      end
+      begin
+        if (reset_wait > 0) core_cycles(reset_wait);
+        pulse_core_reset();
+      end
+    join
+    if (core_assert_edge - handshake_edge() != offset) begin
+      fail($sformatf("core_rst_n first sampled low at edge %0d and the write accepted at %0d: L = H %s, the bench aimed at H %s",
+                     core_assert_edge, handshake_edge(), offset_text(core_assert_edge - handshake_edge()), offset_text(offset)));
+    end
+  endtask
+
+  // Send random steps on one channel from a drive point, one a clk_core cycle, and keep their vectors as
+  // probe-map entry 0 gives them.
+  task send_random_vectors(input int channel, input int count);
+    logic [127:0] data;
+    for (int step = 0; step < count; step++) begin
+      data = {$urandom(), $urandom(), $urandom(), $urandom()};
+      res_valid_set[channel] = 1'b1;
+      res_data_set[channel] = data;
+      expected_vectors[step] = data[71:0] & probe_mask(probe_bits);
+      core_cycles(1);
+    end
+    idle_results();
+  endtask
+
+  // Count the steps of expected_vectors that fit in a window of length words, and the words they fill.
+  function void fitting_steps(input int sent, input int length, output int steps, output int words);
+    int bits;
+    int next;
+    bits = 0;
+    steps = 0;
+    for (int step = 0; step < sent; step++) begin
+      next = bits + record_bits(expected_vectors[step], (step == 0) ? 72'd0 : expected_vectors[step - 1], probe_bits);
+      if ((next + 63) / 64 > length) break;
+      bits = next;
+      steps++;
+    end
+    words = (bits + 63) / 64;
+  endfunction
+
+  // Set a window with one probe-map entry; its words are no longer scratch.
+  task random_window(input int channel, input int base, input int length, input logic [127:0] entry);
+    register_write(channel_address(channel, OFFSET_MAP_LENGTH), 32'd1, RESPONSE_OKAY, "MAP_LENGTH");
+    register_write(channel_address(channel, OFFSET_WINDOW_BASE), 32'(base), RESPONSE_OKAY, "WINDOW_BASE");
+    register_write(channel_address(channel, OFFSET_WINDOW_LENGTH), 32'(length), RESPONSE_OKAY, "WINDOW_LENGTH");
+    write_entry(channel, 0, entry);
+    u_eval.set_scratch(2 * channel, base / 2, (base + length) / 2 - 1, 1'b0);
+    u_eval.set_scratch(2 * channel + 1, base / 2, (base + length) / 2 - 1, 1'b0);
+  endtask
+
+  // Capture random steps, and check DONE with the counts and the flags given.
+  task capture_random(input int channel, input int sent, input int length, input logic [3:0] flags,
+                      output int steps, output int words);
+    register_write(channel_address(channel, OFFSET_CONTROL), COMMAND_START, RESPONSE_OKAY, "start capture");
+    send_random_vectors(channel, sent);
+    register_write(channel_address(channel, OFFSET_CONTROL), COMMAND_STOP, RESPONSE_OKAY, "stop capture");
+    fitting_steps(sent, length, steps, words);
+    wait_state(channel, STATE_DONE, 100, "after a capture of random steps", 4'b0001 << STATE_CAPTURE);
+    check_counts(channel, steps, words, "of a capture of random steps");
+    check_flags(channel, flags, "of a capture of random steps");
+  endtask
+
+  // Check a start capture just answered OKAY: the channel reads CAPTURE, and the steps sent after bvalid
+  // are captured.
+  task check_start_taken(input int channel, input string what);
+    logic [31:0] status;
+    int steps;
+    int words;
+    fork
+      read_status(channel, status);
+      send_random_vectors(channel, 6);
+    join
+    if (status[1:0] !== 2'(STATE_CAPTURE)) begin
+      fail($sformatf("channel %0d: STATUS %h after the OKAY of a start capture %s, expected CAPTURE", channel, status, what));
+      return;
+    end
+    if (status !== 32'(STATE_CAPTURE)) begin
+      fail($sformatf("channel %0d: STATUS %h after the OKAY of a start capture %s, expected 00000001", channel, status, what));
+    end
+    register_write(channel_address(channel, OFFSET_CONTROL), COMMAND_STOP, RESPONSE_OKAY, "stop capture");
+    wait_state(channel, STATE_DONE, 100, {"after a start capture ", what}, 4'b0001 << STATE_CAPTURE);
+    fitting_steps(6, 64, steps, words);
+    check_counts(channel, steps, words, {"of the steps sent after bvalid of a start capture ", what});
+  endtask
+
+  // Check the beats taken so far against the first vectors of expected_vectors.
+  task check_beat_prefix(input int channel, input string what);
+    int wrong;
+    wrong = 0;
+    for (int beat = 0; beat < u_sink.count(); beat++) begin
+      if (u_sink.beat_data[beat] !== expected_beat(beat) || u_sink.beat_user[beat] !== 2'(channel)
+          || u_sink.beat_last[beat] !== 1'b0) begin
+        if (wrong < 4) begin
+          fail($sformatf("readback of channel %0d %s: beat %0d tdata %h tuser %0d tlast %b, expected %h %0d 0", channel, what,
+                         beat, u_sink.beat_data[beat], u_sink.beat_user[beat], u_sink.beat_last[beat], expected_beat(beat),
+                         channel));
+        end
+        wrong++;
+      end
+    end
+    if (wrong > 4) begin
+      fail($sformatf("readback of channel %0d %s: %0d of the first %0d beats wrong", channel, what, wrong, u_sink.count()));
+    end
+  endtask
+
+  // Start a readback of 20 steps in a window at 180 with core_rst_n first sampled low at H + offset. From
+  // H + 3 the start holds the capture and the readback runs to its end with the capture's vectors; up to
+  // H + 2 the capture is discarded, the start ends with SLVERR and nothing is sent.
+  task readback_start_around_reset(input int channel, input int offset, input int phase);
+    int response;
+    int steps;
+    int words;
+    int beats;
+    string what;
+    string label;
+
+    capture_random(channel, 20, 64, 4'b0000, steps, words);
+    beats = steps * beats_per_step;
+    what = $sformatf("with core_rst_n at H %s (phase %0d)", offset_text(offset), phase);
+    label = $sformatf("of channel %0d %s", channel, what);
+    u_sink.ready_mode = READY_LOW;
+    u_sink.expect_readback(channel, beats);
+    write_around_reset(channel_address(channel, OFFSET_CONTROL), COMMAND_READBACK, offset, phase, response);
+    if (offset >= READBACK_HOLD_EDGE) begin
+      expect_response(response, RESPONSE_OKAY, {"start readback ", label});
+      register_check(ADDRESS_READBACK, {29'd0, 2'(channel), 1'b1}, 32'hFFFF_FFFF, {"READBACK after a start readback ", label});
+      register_check(channel_address(channel, OFFSET_STATUS), 32'(STATE_READBACK), 32'hFFFF_FFFF,
+                     {"STATUS after a start readback ", label});
+      check_counts(channel, steps, words, {"in a readback ", what});
+      u_sink.ready_mode = READY_HIGH;
+      wait_beats(beats, 12 * beats + 100);
+      q_cycles(8);
+      check_beats(channel, beats, what);
+      wait_readback_idle(channel, what);
+    end else begin
+      expect_response(response, RESPONSE_SLVERR, {"start readback ", label});
+      u_sink.ready_mode = READY_HIGH;
+      q_cycles(24);
+      if (u_sink.count() != 0) begin
+        fail($sformatf("readback %s: %0d beats after a start whose capture core_rst_n discarded", label, u_sink.count()));
+      end
+      register_check(ADDRESS_READBACK, 32'd0, 32'hFFFF_FFF9, {"READBACK after a start readback ", label});
+      register_check(channel_address(channel, OFFSET_STATUS), 32'(STATE_IDLE), 32'hFFFF_FFFF,
+                     {"STATUS after a start readback ", label});
+    end
+    u_sink.disarm();
+    note($sformatf("start readback %s: %s, %0d beats", label, response_name(response), u_sink.count()));
+  endtask
+
+  // Sweep L from H - 4 to H + 8 on both clk_q phases of H, channel by channel.
+  task readback_starts_across_reset();
+    int index;
+    index = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      random_window(channel, 180, 64, low_entry());
+    end
+    for (int offset = -4; offset <= 8; offset++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        readback_start_around_reset(index % CHANNELS, offset, phase);
+        index++;
+      end
+    end
+    note("start readbacks checked with core_rst_n first sampled low from H - 4 to H + 8, on both clk_q phases of H");
+  endtask
+
+  // Write a start capture with H at L + offset of a core_rst_n pulse, from IDLE or DONE. The start is answered
+  // OKAY, and the channel reads CAPTURE after bvalid and captures the steps sent after it. Only a start whose
+  // bvalid rose before L may instead be ended by the pulse, which leaves the channel in IDLE.
+  task start_capture_around_reset(input int channel, input int offset, input int phase, input bit from_done);
+    logic [31:0] status;
+    int response;
+    longint bvalid_edge;
+    string what;
+    string label;
+
+    // bring the channel to DONE with an empty capture, or to IDLE with a pulse of its own
+    read_status(channel, status);
+    if (from_done && status[1:0] != 2'(STATE_DONE)) begin
+      register_write(channel_address(channel, OFFSET_CONTROL), COMMAND_START, RESPONSE_OKAY, "start capture");
+      register_write(channel_address(channel, OFFSET_CONTROL), COMMAND_STOP, RESPONSE_OKAY, "stop capture");
+      wait_state(channel, STATE_DONE, 100, "after an empty capture", 4'b0001 << STATE_CAPTURE);
+    end else if (!from_done && status[1:0] != 2'(STATE_IDLE)) begin
+      pulse_core_reset();
+      core_cycles(8);
+      check_state(channel, STATE_IDLE, "after core_rst_n in DONE");
+    end
+
+    what = $sformatf("from %s with H at L %s (phase %0d)", from_done ? "DONE" : "IDLE", offset_text(offset), phase);
+    label = $sformatf("of channel %0d %s", channel, what);
+    write_around_reset(channel_address(channel, OFFSET_CONTROL), COMMAND_START, -offset, phase, response);
+    bvalid_edge = axil_bvalid_edge;
+    expect_response(response, RESPONSE_OKAY, {"start capture ", label});
+    // A core_rst_n first sampled at the edge that launches bvalid, or later, may end the capture.
+    if (bvalid_edge <= core_assert_edge) begin
+      read_status(channel, status);
+      if (status[1:0] == 2'(STATE_CAPTURE)) begin
+        register_write(channel_address(channel, OFFSET_CONTROL), COMMAND_STOP, RESPONSE_OKAY, "stop capture");
+        wait_state(channel, STATE_DONE, 100, {"after a start capture ", what}, 4'b0001 << STATE_CAPTURE);
+      end else if (status[1:0] != 2'(STATE_IDLE)) begin
+        fail($sformatf("channel %0d: state %s after a start capture %s whose bvalid rose at L or before", channel,
+                       state_name(int'(status[1:0])), what));
+      end
+      note($sformatf("start capture %s: bvalid at L %s, then %s", label, offset_text(bvalid_edge - core_assert_edge),
+                     state_name(int'(status[1:0]))));
+    end else begin
+      check_start_taken(channel, what);
+      note($sformatf("start capture %s: bvalid at L %s (E %s)", label, offset_text(bvalid_edge - core_assert_edge),
+                     offset_text(bvalid_edge - core_release_edge)));
+    end
+  endtask
+
+  // Sweep H from L - 16 to E + 8 on both clk_q phases, channel by channel, from IDLE and from DONE in turn.
+  task start_captures_across_reset();
+    int index;
+    index = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      random_window(channel, 100, 64, low_entry());
+    end
+    for (int offset = -16; offset <= RESET_CORE_CYCLES + 8; offset++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        start_capture_around_reset(index % CHANNELS, offset, phase, (offset + phase) % 2 != 0);
+        index++;
+      end
+    end
+    note("start captures checked with H from L - 16 to E + 8, on both clk_q phases of H, from IDLE and from DONE");
+  endtask
+
+  // core_rst_n 150 cycles into a readback to a slow sink, then m_axis_aresetn before its last beat. The
+  // readback goes on across the first, and the second returns the channel to DONE with its counts.
+  task readback_reset_then_stream_reset(input int channel, input int base, input int length);
+    int steps;
+    int words;
+    int beats;
+    string what;
+    longint first_edge;
+    longint last_edge;
+
+    random_window(channel, base, length, low_entry());
+    capture_random(channel, 300, length, 4'b0000, steps, words);
+    beats = steps * beats_per_step;
+    what = $sformatf("in a window at %0d + %0d", base, length);
+    u_sink.ready_mode = READY_RANDOM;
+    u_sink.ready_percent = 33;
+    u_sink.expect_readback(channel, beats);
+    register_write(channel_address(channel, OFFSET_CONTROL), COMMAND_READBACK, RESPONSE_OKAY, "start readback");
+    core_cycles(150);
+    note($sformatf("core_rst_n after %0d beats of the readback of channel %0d %s", u_sink.count(), channel, what));
+    pulse_core_reset();
+
+    // the readback goes on
+    register_check(ADDRESS_READBACK, {29'd0, 2'(channel), 1'b1}, 32'hFFFF_FFFF,
+                   $sformatf("READBACK after core_rst_n in the readback of channel %0d %s", channel, what));
+    register_check(channel_address(channel, OFFSET_STATUS), 32'(STATE_READBACK), 32'hFFFF_FFFF,
+                   $sformatf("channel %0d STATUS after core_rst_n in the readback %s", channel, what));
+    check_counts(channel, steps, words, {"after core_rst_n in the readback ", what});
+    wait_beats(beats / 2, 12 * beats);
+    if (u_sink.count() >= beats) begin
+      fail($sformatf("readback of channel %0d %s: all %0d beats sent before m_axis_aresetn", channel, what, beats));
+    end
+    note($sformatf("m_axis_aresetn after %0d beats of the readback of channel %0d %s", u_sink.count(), channel, what));
+    pulse_axis_reset();
+    check_beat_prefix(channel, {"before m_axis_aresetn ", what});
+    u_sink.disarm();
+
+    // DONE with the counts, and a whole readback after it
+    wait_state(channel, STATE_DONE, 40, {"after core_rst_n and m_axis_aresetn in the readback ", what}, 4'b0001 << STATE_READBACK);
+    register_check(ADDRESS_READBACK, 32'd0, 32'h0000_0001, "READBACK busy after m_axis_aresetn");
+    check_counts(channel, steps, words, {"after core_rst_n and m_axis_aresetn in the readback ", what});
+    check_flags(channel, 4'b0000, {"after core_rst_n and m_axis_aresetn in the readback ", what});
+    u_sink.ready_mode = READY_HIGH;
+    readback_check(channel, steps, {"after core_rst_n and m_axis_aresetn ", what}, first_edge, last_edge);
+  endtask
+
+  // A start readback that waits in m_axis_aresetn holds its capture: core_rst_n 30 cycles after the write
+  // leaves it in place, and after the stream reset's release the start is answered OKAY and the readback runs.
+  task readback_waiting_across_reset(input int channel);
+    int steps;
+    int words;
+    int beats;
+    bit written;
+    string what;
+
+    random_window(channel, 180, 64, low_entry());
+    capture_random(channel, 20, 64, 4'b0000, steps, words);
+    beats = steps * beats_per_step;
+    what = "started in m_axis_aresetn across core_rst_n";
+    q_cycles(1);
+    m_axis_aresetn_set = 1'b0;
+    q_cycles(2);
+    u_sink.ready_mode = READY_LOW;
+    u_sink.expect_readback(channel, beats);
+    written = 1'b0;
+    fork
+      begin
+        register_write(channel_address(channel, OFFSET_CONTROL), COMMAND_READBACK, RESPONSE_OKAY,
+                       $sformatf("start readback of channel %0d in m_axis_aresetn across core_rst_n", channel));
+        written = 1'b1;
+      end
+      begin
+        core_cycles(30);
+        pulse_core_reset();
+        core_cycles(10);
+        q_cycles(1);
+        if (written) begin
+          fail($sformatf("bvalid of the start readback of channel %0d came while m_axis_aresetn was asserted", channel));
+        end
+        m_axis_aresetn_set = 1'b1;
+        note($sformatf("m_axis_aresetn released %0d clk_core cycles after E", u_clock.edges - core_release_edge));
+      end
+    join
+
+    // the readback of the held capture
+    register_check(ADDRESS_READBACK, {29'd0, 2'(channel), 1'b1}, 32'hFFFF_FFFF,
+                   $sformatf("READBACK after the start readback of channel %0d %s", channel, what));
+    register_check(channel_address(channel, OFFSET_STATUS), 32'(STATE_READBACK), 32'hFFFF_FFFF,
+                   $sformatf("channel %0d STATUS after the start readback %s", channel, what));
+    check_counts(channel, steps, words, {"in the readback ", what});
+    u_sink.ready_mode = READY_HIGH;
+    wait_beats(beats, 12 * beats + 100);
+    q_cycles(8);
+    check_beats(channel, beats, what);
+    wait_readback_idle(channel, what);
+    u_sink.disarm();
+    note($sformatf("readback of channel %0d %s: %0d beats", channel, what, u_sink.count()));
+  endtask
+
+  // core_rst_n in a readback to a slow sink, then an evaluation write at E + 40 into a word of the window that
+  // the readback has not reached: collision is set. The word is written with the value it holds, so that the
+  // readback stays whole.
+  task collision_after_reset(input int channel, input int base);
+    logic [63:0] data;
+    bit answered;
+    int address;
+    int steps;
+    int words;
+    int beats;
+    string what;
+
+    random_window(channel, base, 300, low_entry());
+    capture_random(channel, 300, 300, 4'b0000, steps, words);
+    beats = steps * beats_per_step;
+    address = base / 2 + 140;
+    u_eval.read_word(2 * channel + 1, address, data, answered);
+    if (!answered) begin
+      fail($sformatf("eval: no response from bank %0d address %0d", 2 * channel + 1, address));
+    end
+    what = $sformatf("in a window at %0d + 300", base);
+    u_sink.ready_mode = READY_RANDOM;
+    u_sink.ready_percent = 20;
+    u_sink.expect_readback(channel, beats);
+    register_write(channel_address(channel, OFFSET_CONTROL), COMMAND_READBACK, RESPONSE_OKAY, "start readback");
+    core_cycles(100);
+    pulse_core_reset();
+    register_check(channel_address(channel, OFFSET_STATUS), 32'(STATE_READBACK), 32'hFFFF_FFFF,
+                   $sformatf("channel %0d STATUS after core_rst_n in the readback %s", channel, what));
+
+    // the write, sampled at E + 40
+    while (u_clock.edges < core_release_edge + 38) core_cycles(1);
+    if (u_sink.count() >= 100) begin
+      fail($sformatf("readback of channel %0d %s: %0d beats before the evaluation write, past the word written", channel, what,
+                     u_sink.count()));
+    end
+    u_eval.write_word(2 * channel + 1, address, data);
+    note($sformatf("evaluation write to bank %0d address %0d at E + %0d, after %0d beats of the readback of channel %0d %s",
+                   2 * channel + 1, address, u_clock.edges + 2 - core_release_edge, u_sink.count(), channel, what));
+    u_eval.drain();
+    register_check(channel_address(channel, OFFSET_STATUS), 32'h43, 32'hFFFF_FFFF,
+                   $sformatf("channel %0d STATUS after an evaluation write into the window after core_rst_n in the readback %s",
+                             channel, what));
+
+    // the readback ends whole, and the flag stays
+    u_sink.ready_mode = READY_HIGH;
+    wait_beats(beats, 12 * beats + 100);
+    q_cycles(8);
+    check_beats(channel, beats, what);
+    wait_readback_idle(channel, what, 32'h40);
+    u_sink.disarm();
+  endtask
+
+  // overflow and mask_overflow survive core_rst_n, which takes DONE to IDLE and leaves READBACK as it is, and
+  // are cleared by the next start taken and by s_axil_aresetn.
+  task flags_across_reset(input int channel);
+    int steps;
+    int words;
+    int beats;
+
+    // mask_overflow in DONE
+    random_window(channel, 40, 64, wide_entry());
+    capture_random(channel, 12, 64, 4'b0010, steps, words);
+    pulse_core_reset();
+    register_check(channel_address(channel, OFFSET_STATUS), 32'h20, 32'hFFFF_FFFF,
+                   $sformatf("channel %0d STATUS of a capture with mask_overflow after core_rst_n in DONE", channel));
+
+    // mask_overflow in READBACK
+    capture_random(channel, 12, 64, 4'b0010, steps, words);
+    beats = steps * beats_per_step;
+    u_sink.ready_mode = READY_LOW;
+    u_sink.expect_readback(channel, beats);
+    register_write(channel_address(channel, OFFSET_CONTROL), COMMAND_READBACK, RESPONSE_OKAY, "start readback");
+    register_check(channel_address(channel, OFFSET_STATUS), 32'h23, 32'hFFFF_FFFF,
+                   $sformatf("channel %0d STATUS in READBACK before core_rst_n", channel));
+    pulse_core_reset();
+    register_check(channel_address(channel, OFFSET_STATUS), 32'h23, 32'hFFFF_FFFF,
+                   $sformatf("channel %0d STATUS of a capture with mask_overflow after core_rst_n in READBACK", channel));
+    u_sink.ready_mode = READY_HIGH;
+    wait_beats(beats, 12 * beats + 100);
+    q_cycles(8);
+    check_beats(channel, beats, "with mask_overflow across core_rst_n");
+    wait_readback_idle(channel, "with mask_overflow across core_rst_n", 32'h20);
+    u_sink.disarm();
+
+    // the next start clears it
+    register_write(channel_address(channel, OFFSET_CONTROL), COMMAND_START, RESPONSE_OKAY, "start capture");
+    register_check(channel_address(channel, OFFSET_STATUS), 32'h01, 32'hFFFF_FFFF,
+                   $sformatf("channel %0d STATUS after a start that follows mask_overflow and core_rst_n", channel));
+    register_write(channel_address(channel, OFFSET_CONTROL), COMMAND_STOP, RESPONSE_OKAY, "stop capture");
+    wait_state(channel, STATE_DONE, 100, "after an empty capture", 4'b0001 << STATE_CAPTURE);
+    check_flags(channel, 4'b0000, "after an empty capture");
+
+    // overflow in DONE, from a step lost while the evaluation port holds lane 0's bank
+    random_window(channel, 0, 384, low_entry());
+    u_eval.set_scratch(2 * channel, 192, BANK_WORDS - 1, 1'b1);
+    u_eval.flood_bank = 2 * channel;
+    u_eval.traffic_mode = TRAFFIC_FLOOD;
+    register_write(channel_address(channel, OFFSET_CONTROL), COMMAND_START, RESPONSE_OKAY, "start capture");
+    send_random_vectors(channel, 80);
+    u_eval.traffic_mode = TRAFFIC_OFF;
+    u_eval.drain();
+    wait_state(channel, STATE_DONE, 100, "after a lost step", 4'b0001 << STATE_CAPTURE);
+    check_flags(channel, 4'b0001, "after a lost step");
+    pulse_core_reset();
+    register_check(channel_address(channel, OFFSET_STATUS), 32'h10, 32'hFFFF_FFFF,
+                   $sformatf("channel %0d STATUS of a capture with overflow after core_rst_n in DONE", channel));
+
+    // s_axil_aresetn clears it
+    pulse_axil_reset();
+    register_check(channel_address(channel, OFFSET_STATUS), 32'h00, 32'hFFFF_FFFF,
+                   $sformatf("channel %0d STATUS after s_axil_aresetn", channel));
+    note($sformatf("channel %0d: overflow and mask_overflow kept by core_rst_n in DONE and READBACK, cleared by a start and by s_axil_aresetn",
+                   channel));
   endtask
 
   task test_axil_reset();
