@@ -394,3 +394,25 @@ changed a decision has a record in this folder.
      - 20,274 at synthesis, 25,345 final
      - 3,827.2 um2 of cells, own power 6.580 mW
      - :doc:`r25_leaf_balance`
+   * - 27
+     - trc_channel
+     - signoff on the mended RTL (core_rst_n faults): SIGNOFF PASS (28 checks), then recorded
+     - +211.9
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 22,429
+     - 4,023.0 um2 of cells, die 79.866 x 79.92, 8.146 mW
+     - :doc:`r27_core_reset`
+   * - 27
+     - trc_top
+     - global route: stopped with GRT-0116 in the reroute after repair_design
+     - -126.7 (global route, before repair)
+     - n/a
+     - n/a
+     - 0 at the first route
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`r27_core_reset`

@@ -13,7 +13,7 @@ times) and a top (`trc_top`) with 12 SRAMs.
 
 <img src="doc/images/trc_top_cells.png" width="560" alt="Placed trc_top with the partitions' cells">
 
-*The final top of development run 26 (flow of commit `6872d34`, not signed off), 375.5 x 207.6 um: the top's cells (blue) around
+*The final top of development run 26 (flow of commit `6872d34`, on the RTL before the `core_rst_n` mend, not signed off), 375.5 x 207.6 um: the top's cells (blue) around
 the probe-map SRAMs and bank stacks (orange), and the four partitions along
 the south edge with the partition's own cells drawn in each copy (`make
 top-picture`, from both levels' final databases).*
@@ -28,38 +28,33 @@ own checks passing, and `--record` and then `--release` of each level passed
 ([runs/r20_release.rst](runs/r20_release.rst)). Releases 1.0 (run 14) and
 1.1 (run 16) are signed off too ([doc/releases.rst](doc/releases.rst)).
 
-`main` builds the flow of release 1.3, which is **not signed off yet**: spare
-cells at both levels for metal-only fixes (55 clusters in the partition, 68
-at the top; specification, section "Spare cells"), a hold ECO and a clock
-trim at SS and FF on the routed partition, clock layers given back to the
-top's inner clock nets after the incremental global routes, a leaf balance
-at FF on the top's global route, a hold ECO in scan shift mode on the top's
-extraction, a setup ECO that buffers partition input pins driven far beyond
-the views' input slew, and a top whose stages from the scan restitching
-through detailed routing repeat byte for byte from one input
-([runs/r21_reproducibility.rst](runs/r21_reproducibility.rst)). The column
-below gives development run 26, built with the flow of commit `6872d34` on
-run 22's partition ([runs/r25_leaf_balance.rst](runs/r25_leaf_balance.rst)):
-both levels end sign-off with every check passing (the top in SIGNOFF OPEN
-before its figures were recorded, `record` being the only open item), every
-one of the project's own checks passes. Both levels' figures are recorded
-with `signoff run --record` for the release run to compare (the top's run
-wrote its 14 figures and failed only because `signoff/pending` still held
-its `record` row, now removed; it was not run again).
+`main` is **not signed off**. It holds the flow of release 1.3 (spare cells
+at both levels for metal-only fixes, and a top whose stages repeat byte for
+byte from one input; [runs/r21_reproducibility.rst](runs/r21_reproducibility.rst))
+and, changed after run 26, RTL that keeps a capture under readback through
+`core_rst_n` and answers OKAY only for a command that takes effect
+([runs/r27_core_reset.rst](runs/r27_core_reset.rst)). On that RTL the
+partition is signed off in development run 27 (**SIGNOFF PASS**, 28 checks,
+figures recorded), and the bench, coverage and mutants pass at both levels.
+The top has not been laid out on it: run 27's global route stage stopped with
+GRT-0116 in the reroute after `repair_design`, so `signoff/pending` lists the
+top's layout checks. The top's figures below are therefore still those of
+development run 26 (flow of commit `6872d34`, on run 22's partition), built
+from the RTL before the mend.
 
-| target (requirements) | limit | release 1.2 (run 20) | release 1.3 candidate (development run 26) |
+| target (requirements) | limit | release 1.2 (run 20) | `main`: partition run 27; top run 26 (RTL before the `core_rst_n` mend) |
 |---|---|---|---|
-| clk_core period at SS, 0.63 V, 100 C, 5% OCV | 941 ps | partition: setup +136.8 ps at SS, hold +12.5 ps at FF; top: setup +17.6 ps, hold +6.0 ps; flat: setup +11.9 ps, hold +6.0 ps; across the partition pins +41.5 / +13.4 ps | partition: setup +129.4 ps, hold +13.0 ps; top: setup +22.4 ps at SS, hold +10.4 ps at FF (shift mode +7.2 ps); flat: setup +22.3 ps at SS, hold +11.8 ps at FF (shift mode +10.0 ps, +14.7 ps at SS); across the partition pins +58.2 / +11.8 ps |
-| capture throughput / readback | 544 Gb/s / 1 word per clk_q cycle | 544.1 Gb/s / 1.000 (bench) | same RTL |
-| partition cells at synthesis (limit 44,000) | | 22,485 | 22,485 |
+| clk_core period at SS, 0.63 V, 100 C, 5% OCV | 941 ps | partition: setup +136.8 ps at SS, hold +12.5 ps at FF; top: setup +17.6 ps, hold +6.0 ps; flat: setup +11.9 ps, hold +6.0 ps; across the partition pins +41.5 / +13.4 ps | partition: setup +211.9 ps, hold +12.2 ps; top: setup +22.4 ps at SS, hold +10.4 ps at FF (shift mode +7.2 ps); flat: setup +22.3 ps at SS, hold +11.8 ps at FF (shift mode +10.0 ps, +14.7 ps at SS); across the partition pins +58.2 / +11.8 ps |
+| capture throughput / readback | 544 Gb/s / 1 word per clk_q cycle | 544.1 Gb/s / 1.000 (bench) | 544.1 Gb/s / 1.000 (bench, mended RTL) |
+| partition cells at synthesis (limit 44,000) | | 22,485 | 22,429 |
 | top cells (estimate 14,000, limit 28,000) | | 20,274 at synthesis, 24,596 placed | 20,274 at synthesis, 25,345 final |
-| cell area, partition / top | | 3,946.5 / 3,737.1 um2 | 4,032.2 / 3,827.2 um2 |
-| spare cells, partition / top | 1.5% to 3% of cells, within 15 / 25 um | none | 55 clusters, 1.97%, farthest logic cell 11.4 um / 68 clusters, 98.15 um2, 2.56%, farthest logic cell 21.7 um |
+| cell area, partition / top | | 3,946.5 / 3,737.1 um2 | 4,023.0 / 3,827.2 um2 |
+| spare cells, partition / top | 1.5% to 3% of cells, within 15 / 25 um | none | 55 clusters, 1.97%, farthest logic cell 10.2 um / 68 clusters, 98.15 um2, 2.56%, farthest logic cell 21.7 um |
 | top hold buffers | | 1,043, of which 18 at scan inputs | 982, of which 24 at scan inputs |
-| partition outline (goal) / top outline (goal) | 6,500 / 79,000 um2 | 6,391.5 / 77,957 um2 | same floorplans |
+| partition outline (goal) / top outline (goal) | 6,500 / 79,000 um2 | 6,391.5 / 77,957 um2 | 6,382.9 (core sized from the synthesized area) / 77,957 um2 |
 | routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | same |
-| SLVT share | 35% at most | partition 8.2%, top 0.0% (one cell) | partition 8.1%, top 0.0% |
-| static IR drop, partition / top share | 0.5% / 2.5% | 0.264% / 1.32% | top 1.32%; both levels pass in sign-off |
+| SLVT share of the logic cells | 35% at most | partition 8.2%, top 0.0% (one cell), of the cell area | partition 12.2% of the cells (9.2% of the area); top 0.0% of the area, its count not measured |
+| static IR drop, partition / top share | 0.5% / 2.5% | 0.264% / 1.32% | top 1.32%; both levels pass in sign-off (partition in run 27) |
 | insertion delay from the block pin, SS | 595 ps clk_core, 714 ps clk_h and clk_q | 452.4 / 450.3 / 449.3 ps | 433.5 / 426.5 / 426.7 ps |
 | clock skew within each clock, across partitions and top | 100 ps | 90.7 / 81.5 / 81.0 ps at SS, 66.2 / 47.9 / 50.3 ps at FF | 91.9 / 71.9 / 71.9 ps at SS, 66.6 / 46.9 / 48.4 ps at FF (shift mode `scan_clk` 93.1 / 67.5 ps) |
 | cross-ratio arrival difference | 100 ps | 86.1 ps at SS, 57.7 ps at FF | 81.7 ps at SS (shift mode 82.9), 54.3 ps at FF |
@@ -71,6 +66,18 @@ Earlier releases, their rebuild commands and their figures:
 
 ## Open
 
+- The top is not laid out on the RTL with the `core_rst_n` mend: run 27's
+  global route stage stopped with GRT-0116 in its incremental reroute after
+  `repair_design` (267 buffers for 143 slew violations), after a first route
+  without overflow that read setup -126.7 ps on the evaluation port's read
+  data. The cause is not found. Until the top is laid out and signed off,
+  `signoff/pending` lists its layout checks, and flat timing, the clock
+  reports, the scan flush, the top's own checks and its SLVT share by count
+  are not measured on `main`.
+- The interface rule that a start readback holds its capture from edge H + 3
+  and that a start capture met by `core_rst_n` is sent again after the
+  release is checked in RTL simulation only; the gate-level runs of the
+  top's sign-off have not run on the mended RTL.
 - Release 1.3 is not signed off: the release run from a fresh clone of the
   released commit (`make signoff`), its `--record` and `--release`, and the
   repeat from a second clone that shows the rebuild bit for bit have not been
