@@ -94,9 +94,19 @@ request address to ``gen_bank[2].u_bank/u_sram``). ``repair_design`` then
 inserted 267 buffers in 138 nets for 143 slew violations, and the incremental
 reroute that follows stopped with GRT-0116 (congestion), without a
 congestion report. A second session of the stage with ``-allow_congestion``
-passed that reroute with a warning. The cause is not found: the
-evaluation port's paths and the location of the congestion have not been
-read against run 26, whose database is not at hand.
+passed that reroute with a warning. The cause is not found. The worst path
+loses 74 ps to clock skew (launch clock at 460.8 ps, capture at 386.5 ps)
+and 183 ps in one ``AO21x1`` that drives 26.2 fF at 414 ps of slew::
+
+    460.8 ^ u_eval_port/bank_at_output[2]$_DFF_P_/CLK (SDFHx3_ASAP7_75t_R)
+    686.6 ^ _25608_/Y (INVx4_ASAP7_75t_R)         fanout 45, 40.0 fF
+    814.6 ^ place7194/Y (BUFx2_ASAP7_75t_R)       fanout 23, 17.5 fF
+   1140.4 ^ _25762_/Y (AO21x1_ASAP7_75t_R)        26.2 fF, slew 414.0
+   1435.8 v u_eval_port/eval_rsp_rdata[53]$_DFFE_PP_/D
+   -126.7   slack (capture clock 386.5 ps)
+
+The location of the congestion has not been found, and the paths have not
+been read against run 26, whose database is not at hand.
 
 Not run
 -------

@@ -126,10 +126,10 @@ It runs the model's self-tests, the case check, `signoff run --only
 lock,design,bench`, the mutants and coverage at both levels, the four-state
 run, the partition flow through global placement and its spare cells with the
 floorplan, scan and spare check (and that check's failure on a broken
-database), `signoff run --early` on that database, and `signoff run --early`
-on the top's synthesized netlist. It passed in a fresh clone with an empty
-HOME at commit `0498561` in 978 s on 3 cores; later commits change the
-top's ECO stage, which CI does not run, run records and the README only.
+database), the Vt share check on that database (and its failure on a copy
+with 40% of the cells in SLVT), `signoff run --early` on that database, and
+`signoff run --early` on the top's synthesized netlist. It passed in a fresh
+clone with an empty HOME at commit `70de5a5` in 728 s on 8 cores.
 
 `make signoff` rebuilds both levels from the sources (partition at 6 threads,
 top at 12, the counts at which the flow repeats) and runs the sign-off of each
