@@ -200,8 +200,8 @@ below, counted from that copy's mean register arrival.
      - ``clk_core``
      - 16 ``clk_core`` cycles
      - Assert it alone at any time. A start capture that it meets waits
-       for the release, and a start readback holds its capture against it
-       from the third ``clk_core`` edge after the write is accepted.
+       for the release. A start readback ends with SLVERR when it is
+       asserted at the ``clk_q`` edge that would take the start.
    * - ``s_axil_aresetn``
      - ``clk_h``
      - 4 ``clk_h`` cycles

@@ -206,12 +206,13 @@ SLVERR and does nothing.
   SLVERR and does nothing. While ``m_axis_aresetn`` is asserted, ``bvalid`` of
   a start readback waits for its release. When the readback ends, the channel
   is IDLE.
-* A start readback holds its channel's capture from the third ``clk_core``
-  edge after the ``clk_h`` edge H that accepts the write (the later of AW and
-  W). A ``core_rst_n`` first sampled low at edge H + 3 or later then leaves the
-  capture, its window and counts in place, and the readback is taken and runs
-  to its end. One sampled low up to edge H + 2 discards the capture as for any
-  channel that is not being read back, and the start ends with SLVERR.
+* A start readback takes its channel's capture at the first ``clk_q`` edge D
+  after edge H + 2, where H is the ``clk_h`` edge that accepts the write (the
+  later of AW and W): D is H + 4 when H is a ``clk_q`` edge, and H + 6
+  otherwise. When ``core_rst_n`` is sampled low at edge D - 1, the start ends
+  with SLVERR and does nothing. A ``core_rst_n`` first sampled low at D or
+  later leaves the capture in place, and the readback runs to its end, also
+  when ``m_axis_aresetn`` holds its start back.
 
 Writes to MAP_LENGTH, WINDOW_BASE, WINDOW_LENGTH and to the probe map, and
 reads of the probe map, end with SLVERR while the channel is in CAPTURE (a read
@@ -288,9 +289,10 @@ reset          clock       what it clears                                       
 rst_n          clk_core    everything, and the five dividers (assert with all three below)      16 clk_core cycles
 core_rst_n     clk_core    capture pipelines, FIFOs, holding buffers, bank arbiter,             16 clk_core cycles
                            evaluation port, capture descriptors, collision flags; every
-                           channel goes to IDLE except one that is being read back or
-                           whose start readback holds it, which keeps its capture until
-                           the readback ends or m_axis_aresetn returns it to DONE
+                           channel goes to IDLE except one whose readback has started,
+                           which stays in READBACK, or in DONE once m_axis_aresetn has
+                           abandoned the readback, until its readback ends or a capture
+                           starts on it
 s_axil_aresetn clk_h       register port, every clk_h register (MAP_LENGTH, window,             4 clk_h cycles
                            staging, flags); a running capture stops and ends in DONE, an
                            unread capture stays in DONE and a readback goes on
@@ -328,8 +330,7 @@ port                  dir   clock     function
 ===================== ===== ========= ==============================================================
 clk_core              in              clk_core, or scan_clk in scan shift
 rst_n                 in    clk_core  block reset, one register after the top pin
-core_rst_n            in    clk_core  core reset, one register after the top pin, held high while
-                                      the channel's readback start waits or its readback runs
+core_rst_n            in    clk_core  core reset, one register after the top pin
 h_rst_n               in    clk_h     register port reset, one register after the top pin
 test_mode             in
 scan_en               in    clk_core
@@ -358,9 +359,11 @@ desc_word_count[9:0]  out   clk_q
 ===================== ===== ========= ==============================================================
 
 The capture descriptor carries the counts that the readback needs and no
-flags: overflow and mask_overflow reach the host as STATUS[4] and STATUS[5]
-from ``ctl_overflow`` and ``ctl_mask_overflow``, which the register port
-samples in ``clk_h``.
+flags. ``ctl_overflow`` and ``ctl_mask_overflow`` are the flags of the running
+or last capture, cleared by a start, ``h_rst_n`` and ``core_rst_n``. The
+register port samples them in ``clk_h`` and keeps the sticky STATUS[4] and
+STATUS[5]: a flag that rises sets its copy, and only a start taken and
+``s_axil_aresetn`` clear it.
 
 The partition's control and capture timing, as its own bench checks it:
 

@@ -186,7 +186,10 @@ Readback
 A readback is started by a register write for a channel in DONE. At the start
 the top latches the channel's descriptor (step count, word count) and the
 window that the capture latched, so a later ``core_rst_n`` cannot change where
-the readback ends. The bank
+the readback ends. It keeps that copy until the readback ends or a capture
+starts on the channel: once ``core_rst_n`` has cleared the partition's
+descriptor, a readback that ``m_axis_aresetn`` abandons leaves the channel in
+DONE, and it can be read again. The bank
 reader (``clk_core``) fetches words ``0`` to ``WORD_COUNT - 1`` from the bank
 pair into a prefetch buffer, giving way to evaluation traffic and to capture
 writes of other channels. When ``core_rst_n`` clears reads in flight, the

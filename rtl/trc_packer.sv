@@ -140,9 +140,10 @@ module trc_packer
     end
   end
 
-  // keep the sticky flags
+  // Flag the steps of this capture. The register port keeps the host's sticky copies, which core_rst_n
+  // does not clear.
   always_ff @(posedge clk_core) begin
-    if (!h_reset_n || start) begin
+    if (!core_reset_n || !h_reset_n || start) begin
       overflow <= 1'b0;
       mask_overflow <= 1'b0;
     end else begin

@@ -4,22 +4,21 @@ module trc_readback_control
   import trc_pkg::*;
 (
   input  logic clk,
-  input  logic clk_core,
   input  logic stream_reset_n,
   input  logic block_reset_n,
-  input  logic core_reset_first_n,
+  input  logic core_ready,
 
   input  logic request,
   input  logic [1:0] request_channel,
   output logic taken,
   output logic accepted,
-  output logic [CHANNELS-1:0] channel_core_reset_n,
 
   input  logic [CHANNELS-1:0] desc_valid,
   input  logic [CHANNELS-1:0][STEP_COUNT_BITS-1:0] desc_step_count,
   input  logic [CHANNELS-1:0][WORD_COUNT_BITS-1:0] desc_word_count,
   input  logic [CHANNELS-1:0][1:0] channel_state,
   input  logic [CHANNELS-1:0][7:0] window_base_half,
+  input  logic [CHANNELS-1:0] capture_starting,
 
   input  logic finished,
   output logic busy,
@@ -27,43 +26,22 @@ module trc_readback_control
   output logic [STEP_COUNT_BITS-1:0] step_total,
   output logic [WORD_COUNT_BITS-1:0] word_total,
   output logic [7:0] base_half,
-  output logic [CHANNELS-1:0] consumed
+  output logic [CHANNELS-1:0] consumed,
+  output logic [CHANNELS-1:0] kept,
+  output logic [CHANNELS-1:0][STEP_COUNT_BITS-1:0] kept_step_count,
+  output logic [CHANNELS-1:0][WORD_COUNT_BITS-1:0] kept_word_count
 );
 
   logic decide;
   logic start;
   logic complete;
-  logic [CHANNELS-1:0] hold_wanted;
-  logic [CHANNELS-1:0] hold;
-  logic [CHANNELS-1:0] partition_reset_n;
+  logic source_kept;
 
-  // Keep a channel's partition out of the core reset while its readback start waits or its readback runs.
-  // The hold only begins while the partition is out of reset and the reset is not already on its way,
-  // so a partition that the reset has reached is never released early and its descriptor is never stale.
-  always_comb begin
-    for (int index = 0; index < CHANNELS; index++) begin
-      hold_wanted[index] = (request & (request_channel == 2'(index))) | (busy & (channel == 2'(index)));
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (!block_reset_n) begin
-      hold <= '0;
-    end else begin
-      hold <= hold_wanted & (hold | ({CHANNELS{core_reset_first_n}} & partition_reset_n));
-    end
-  end
-
-  assign channel_core_reset_n = {CHANNELS{core_reset_first_n}} | hold;
-
-  // mirror the partitions' reset pin registers
-  always_ff @(posedge clk_core) begin
-    partition_reset_n <= channel_core_reset_n;
-  end
-
-  // decide a request once, on its first edge, and start only a held channel with a valid descriptor
+  // Decide a request once, on its first edge. A channel whose partition holds its capture, or whose
+  // capture the top keeps, can start while the core logic is out of reset.
   assign decide = request & ~taken;
-  assign start = decide & ~busy & desc_valid[request_channel] & hold[request_channel];
+  assign source_kept = kept[request_channel];
+  assign start = decide & ~busy & core_ready & (desc_valid[request_channel] | source_kept);
   assign complete = busy & finished;
 
   always_ff @(posedge clk) begin
@@ -84,7 +62,7 @@ module trc_readback_control
     end
   end
 
-  // latch the descriptor and window
+  // latch the descriptor and the window that the capture latched, so that a core reset cannot move the end
   always_ff @(posedge clk) begin
     if (!stream_reset_n) begin
       channel <= '0;
@@ -93,9 +71,40 @@ module trc_readback_control
       base_half <= '0;
     end else if (start) begin
       channel <= request_channel;
-      step_total <= desc_step_count[request_channel];
-      word_total <= desc_word_count[request_channel];
+      if (source_kept) begin
+        step_total <= kept_step_count[request_channel];
+        word_total <= kept_word_count[request_channel];
+      end else begin
+        step_total <= desc_step_count[request_channel];
+        word_total <= desc_word_count[request_channel];
+      end
       base_half <= window_base_half[request_channel];
+    end
+  end
+
+  // Keep the descriptor of a capture whose readback started, until its readback ends or a capture starts
+  // on its channel. The copy is taken at the request's first clk_q edge, also while m_axis_aresetn holds
+  // the readback back. core_rst_n clears the partition's descriptor and m_axis_aresetn abandons the readback,
+  // so the capture stays unread (DONE) and can be read again from this copy. Only the block reset clears it.
+  always_ff @(posedge clk) begin
+    if (!block_reset_n) begin
+      kept <= '0;
+    end else begin
+      for (int index = 0; index < CHANNELS; index++) begin
+        if (start && request_channel == 2'(index)) begin
+          kept[index] <= 1'b1;
+        end else if ((complete && channel == 2'(index)) || capture_starting[index]
+                     || channel_state[index] == STATE_CAPTURE) begin
+          kept[index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start && !source_kept) begin
+      kept_step_count[request_channel] <= desc_step_count[request_channel];
+      kept_word_count[request_channel] <= desc_word_count[request_channel];
     end
   end
 

@@ -53,6 +53,10 @@ module trc_register_port
   input  logic [STEP_COUNT_BITS-1:0] readback_step_total,
   input  logic [WORD_COUNT_BITS-1:0] readback_word_total,
   input  logic [CHANNELS-1:0] consumed,
+  input  logic [CHANNELS-1:0] kept,
+  input  logic [CHANNELS-1:0][STEP_COUNT_BITS-1:0] kept_step_count,
+  input  logic [CHANNELS-1:0][WORD_COUNT_BITS-1:0] kept_word_count,
+  output logic [CHANNELS-1:0] capture_starting,
   output logic readback_request,
   output logic [1:0] readback_request_channel
 );
@@ -114,6 +118,12 @@ module trc_register_port
   logic [CHANNELS-1:0][1:0] partition_state;
   logic [CHANNELS-1:0] partition_overflow;
   logic [CHANNELS-1:0] partition_mask_overflow;
+  logic [CHANNELS-1:0] previous_overflow;
+  logic [CHANNELS-1:0] previous_mask_overflow;
+  logic [CHANNELS-1:0] status_overflow;
+  logic [CHANNELS-1:0] status_mask_overflow;
+  logic start_sending;
+  logic start_taken;
   logic [CHANNELS-1:0][STEP_COUNT_BITS-1:0] partition_step_count;
   logic [CHANNELS-1:0][WORD_COUNT_BITS-1:0] partition_word_count;
 
@@ -155,11 +165,14 @@ module trc_register_port
     core_ready_h <= core_ready;
   end
 
-  // combine the partition state with the readback state
+  // Combine the partition state with the readback state. A capture whose readback started and did not end
+  // stays unread in the readback control's copy, whatever core_rst_n did to the partition.
   always_comb begin
     for (int index = 0; index < CHANNELS; index++) begin
       if (readback_busy && readback_channel == 2'(index)) begin
         channel_state[index] = STATE_READBACK;
+      end else if (kept[index]) begin
+        channel_state[index] = STATE_DONE;
       end else if (partition_state[index] == STATE_DONE && consumed[index]) begin
         channel_state[index] = STATE_IDLE;
       end else begin
@@ -244,8 +257,8 @@ module trc_register_port
     end else if (read_register) begin
       case (read_offset)
         OFFSET_STATUS: begin
-          register_value = {24'd0, window_error[read_channel], collision[read_channel], partition_mask_overflow[read_channel],
-                            partition_overflow[read_channel], 2'd0, channel_state[read_channel]};
+          register_value = {24'd0, window_error[read_channel], collision[read_channel], status_mask_overflow[read_channel],
+                            status_overflow[read_channel], 2'd0, channel_state[read_channel]};
         end
         OFFSET_MAP_LENGTH: register_value = 32'(map_length[read_channel]);
         OFFSET_WINDOW_BASE: register_value = 32'({window_base_stored[read_channel], 1'b0});
@@ -253,6 +266,8 @@ module trc_register_port
         OFFSET_STEP_COUNT: begin
           if (readback_busy && readback_channel == read_channel) begin
             register_value = 32'(readback_step_total);
+          end else if (kept[read_channel]) begin
+            register_value = 32'(kept_step_count[read_channel]);
           end else begin
             register_value = 32'(partition_step_count[read_channel]);
           end
@@ -260,6 +275,8 @@ module trc_register_port
         OFFSET_WORD_COUNT: begin
           if (readback_busy && readback_channel == read_channel) begin
             register_value = 32'(readback_word_total);
+          end else if (kept[read_channel]) begin
+            register_value = 32'(kept_word_count[read_channel]);
           end else begin
             register_value = 32'(partition_word_count[read_channel]);
           end
@@ -271,6 +288,46 @@ module trc_register_port
 
   assign map_selected = map_data[read_channel];
   assign map_word = map_selected[32*read_word +: 32];
+
+  // A start is taken at the arm edge where the partition shows CAPTURE and no core reset met it.
+  assign start_taken = (port_state == PORT_ARM_WAIT) & (arm_count == '0) & arm_start
+                       & (partition_state[active_channel] == STATE_CAPTURE) & ~start_reset_seen & core_ready;
+
+  // While a start is on its way, the readback control drops its copy of the channel's last capture.
+  assign start_sending = (port_state == PORT_SEND_WINDOW) | (port_state == PORT_SEND_START)
+                         | ((port_state == PORT_ARM_WAIT) & arm_start);
+
+  always_comb begin
+    for (int index = 0; index < CHANNELS; index++) begin
+      capture_starting[index] = start_sending & (active_channel == 2'(index));
+    end
+  end
+
+  // Keep the sticky flags for STATUS. A partition flag that rises sets its copy. The start taken clears
+  // the copy to the partition's flag, which the start cleared at the edge that shows CAPTURE. The
+  // partition clears its flags under core_rst_n, and the copies stay.
+  always_ff @(posedge clk) begin
+    previous_overflow <= partition_overflow;
+    previous_mask_overflow <= partition_mask_overflow;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!register_reset_n) begin
+      status_overflow <= '0;
+      status_mask_overflow <= '0;
+    end else begin
+      for (int index = 0; index < CHANNELS; index++) begin
+        if (start_taken && active_channel == 2'(index)) begin
+          status_overflow[index] <= partition_overflow[index];
+          status_mask_overflow[index] <= partition_mask_overflow[index];
+        end else begin
+          status_overflow[index] <= status_overflow[index] | (partition_overflow[index] & ~previous_overflow[index]);
+          status_mask_overflow[index] <= status_mask_overflow[index]
+                                         | (partition_mask_overflow[index] & ~previous_mask_overflow[index]);
+        end
+      end
+    end
+  end
 
   // run one transaction at a time, a whole write ahead of a read
   always_ff @(posedge clk) begin

@@ -119,7 +119,10 @@ module trc_top
   logic [1:0] readback_start_channel;
   logic readback_taken;
   logic readback_accepted;
-  logic [CHANNELS-1:0] channel_core_reset_n;
+  logic [CHANNELS-1:0] capture_starting;
+  logic [CHANNELS-1:0] kept;
+  logic [CHANNELS-1:0][STEP_COUNT_BITS-1:0] kept_step_count;
+  logic [CHANNELS-1:0][WORD_COUNT_BITS-1:0] kept_word_count;
   logic readback_busy;
   logic [1:0] readback_channel;
   logic [STEP_COUNT_BITS-1:0] readback_step_total;
@@ -218,6 +221,10 @@ module trc_top
     .readback_step_total(readback_step_total),
     .readback_word_total(readback_word_total),
     .consumed(consumed),
+    .kept(kept),
+    .kept_step_count(kept_step_count),
+    .kept_word_count(kept_word_count),
+    .capture_starting(capture_starting),
     .readback_request(readback_start_request),
     .readback_request_channel(readback_start_channel)
   );
@@ -298,27 +305,29 @@ module trc_top
   // readback: control and decompressor on clk_q, bank reader on clk_core
   trc_readback_control u_readback_control (
     .clk(clk_q),
-    .clk_core(clk_root),
     .stream_reset_n(stream_reset_n),
     .block_reset_n(block_reset_n),
-    .core_reset_first_n(core_reset_first_n),
+    .core_ready(core_reset_n),
     .request(readback_start_request),
     .request_channel(readback_start_channel),
     .taken(readback_taken),
     .accepted(readback_accepted),
-    .channel_core_reset_n(channel_core_reset_n),
     .desc_valid(desc_valid),
     .desc_step_count(desc_step_count),
     .desc_word_count(desc_word_count),
     .channel_state(ctl_state),
     .window_base_half(latched_base_half),
+    .capture_starting(capture_starting),
     .finished(decode_finished),
     .busy(readback_busy),
     .channel(readback_channel),
     .step_total(readback_step_total),
     .word_total(readback_word_total),
     .base_half(readback_base_half),
-    .consumed(consumed)
+    .consumed(consumed),
+    .kept(kept),
+    .kept_step_count(kept_step_count),
+    .kept_word_count(kept_word_count)
   );
 
   trc_readback_reader #(
@@ -383,7 +392,7 @@ module trc_top
   trc_channel u_ch0 (
     .clk_core(clk_root),
     .rst_n(block_reset_first_n),
-    .core_rst_n(channel_core_reset_n[0]),
+    .core_rst_n(core_reset_first_n),
     .h_rst_n(host_reset_first_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -414,7 +423,7 @@ module trc_top
   trc_channel u_ch1 (
     .clk_core(clk_root),
     .rst_n(block_reset_first_n),
-    .core_rst_n(channel_core_reset_n[1]),
+    .core_rst_n(core_reset_first_n),
     .h_rst_n(host_reset_first_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -445,7 +454,7 @@ module trc_top
   trc_channel u_ch2 (
     .clk_core(clk_root),
     .rst_n(block_reset_first_n),
-    .core_rst_n(channel_core_reset_n[2]),
+    .core_rst_n(core_reset_first_n),
     .h_rst_n(host_reset_first_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -476,7 +485,7 @@ module trc_top
   trc_channel u_ch3 (
     .clk_core(clk_root),
     .rst_n(block_reset_first_n),
-    .core_rst_n(channel_core_reset_n[3]),
+    .core_rst_n(core_reset_first_n),
     .h_rst_n(host_reset_first_n),
     .test_mode(test_mode),
     .scan_en(scan_en),

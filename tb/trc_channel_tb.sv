@@ -233,8 +233,9 @@ module trc_channel_tb;
   // last control state seen at a clk_h edge
   int seen_state = MODEL_IDLE;
 
-  // The sticky flags outside a capture: set by the capture that ended, cleared by a start and by h_rst_n, and
-  // kept by core_rst_n. They are judged in IDLE and DONE while known, from the settle edge on.
+  // The flags outside a capture: set by the capture that ended, cleared by a start, by h_rst_n and by
+  // core_rst_n (the top keeps the host's sticky copies). They are judged in IDLE and DONE while known, from
+  // the settle edge on.
   logic flags_known = 1'b0;
   logic expected_overflow = 1'b0;
   logic expected_mask_overflow = 1'b0;
@@ -414,16 +415,14 @@ module trc_channel_tb;
       read_kind.delete();
       read_addr.delete();
 
-      // A capture that the reset ends keeps the flags its steps set, known here only when none set one.
-      if (model_state == MODEL_CAPTURE) begin
-        expect_flags(!mask_flag, 1'b0, 1'b0, at_edge + 4);
-      end
+      // The reset clears the flags in every state.
+      expect_flags(1'b1, 1'b0, 1'b0, at_edge + 4);
       if (model_state != MODEL_IDLE) begin
         change_state(MODEL_IDLE, at_edge);
       end
     end
 
-    // sticky flags in IDLE and DONE, also while core_rst_n is asserted
+    // flags in IDLE and DONE, also while core_rst_n is asserted
     if (checking && sample_h) begin
       if (!h_rst_n && model_state != MODEL_CAPTURE) begin
         expect_flags(1'b1, 1'b0, 1'b0, at_edge + 4);
@@ -858,29 +857,38 @@ module trc_channel_tb;
     return {{(RESULT_BITS - PROBE_BITS - 9){1'b0}}, {(PROBE_BITS + 9){1'b1}}};
   endfunction
 
-  // overflow and mask_overflow survive core_rst_n, and are cleared by the next start and by h_rst_n
+  // overflow and mask_overflow are cleared by the next start, by h_rst_n and by core_rst_n
   task automatic test_flags_across_reset();
     int saved_mode;
 
-    note("mask_overflow kept by core_rst_n in DONE, then cleared by the next start");
+    note("mask_overflow set in DONE, then cleared by the next start");
     map_table[0] = wide_mask();
     start_capture(1, 64);
     send_steps(10, 100, 8);
     stop_capture();
     wait_state(MODEL_DONE, 200);
-    pulse_core_reset();
-    cycles(8);
-    check_flag_pins(1'b0, 1'b1, "after core_rst_n in DONE");
-    if (ctl_state !== 2'(MODEL_IDLE)) begin
-      fail($sformatf("ctl_state %0d after core_rst_n in DONE, expected IDLE", ctl_state));
-    end
+    check_flag_pins(1'b0, 1'b1, "in DONE after a capture whose mask selects P + 9 bits");
     map_table[0] = {{(RESULT_BITS - PROBE_BITS){1'b0}}, {PROBE_BITS{1'b1}}};
     start_capture(1, 64);
     cycles(8);
-    check_flag_pins(1'b0, 1'b0, "after a start that follows mask_overflow and core_rst_n");
+    check_flag_pins(1'b0, 1'b0, "after a start that follows mask_overflow");
     send_steps(10, 100, 8);
     stop_capture();
     wait_state(MODEL_DONE, 200);
+
+    note("mask_overflow cleared by core_rst_n in DONE");
+    map_table[0] = wide_mask();
+    start_capture(1, 64);
+    send_steps(10, 100, 8);
+    stop_capture();
+    wait_state(MODEL_DONE, 200);
+    check_flag_pins(1'b0, 1'b1, "in DONE after a capture whose mask selects P + 9 bits");
+    pulse_core_reset();
+    cycles(8);
+    check_flag_pins(1'b0, 1'b0, "after core_rst_n in DONE");
+    if (ctl_state !== 2'(MODEL_IDLE)) begin
+      fail($sformatf("ctl_state %0d after core_rst_n in DONE, expected IDLE", ctl_state));
+    end
 
     note("mask_overflow cleared by h_rst_n in DONE");
     map_table[0] = wide_mask();
@@ -893,7 +901,7 @@ module trc_channel_tb;
     check_flag_pins(1'b0, 1'b0, "after h_rst_n in DONE");
 
     // The model does not follow a lost step, so its checks rest from the start to the core reset.
-    note("overflow kept by core_rst_n, from a step lost while lane 0's bank is held, then cleared by the next start");
+    note("overflow from a step lost while lane 0's bank is held, cleared by core_rst_n");
     fill_map(0);
     checking = 1'b0;
     saved_mode = stall_mode;
@@ -904,21 +912,13 @@ module trc_channel_tb;
     stall_mode = saved_mode;
     wait_ctl_state(MODEL_DONE, 400);
     check_flag_pins(1'b1, 1'b0, "after a step lost with lane 0's bank held");
-    core_rst_n = 1'b0;
-    for (int cycle = 0; cycle < RESET_CYCLES; cycle++) begin
-      cycles(1);
-      if (ctl_overflow !== 1'b1) begin
-        fail($sformatf("ctl_overflow %b %0d cycles into core_rst_n, expected 1", ctl_overflow, cycle + 1));
-        break;
-      end
-    end
-    core_rst_n = 1'b1;
+    pulse_core_reset();
     cycles(8);
-    check_flag_pins(1'b1, 1'b0, "after core_rst_n in DONE");
+    check_flag_pins(1'b0, 1'b0, "after core_rst_n in DONE");
     if (ctl_state !== 2'(MODEL_IDLE)) begin
       fail($sformatf("ctl_state %0d after core_rst_n in DONE, expected IDLE", ctl_state));
     end
-    expect_flags(1'b1, 1'b1, 1'b0, edges);
+    expect_flags(1'b1, 1'b0, 1'b0, edges);
     checking = 1'b1;
     start_capture(9, 512);
     cycles(8);

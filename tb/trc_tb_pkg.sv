@@ -55,8 +55,11 @@ package trc_tb_pkg;
   localparam int LANE_WORDS = 8;
   localparam int HOLD_WORDS = 4;
 
-  // first edge after H, the edge that accepts a start readback, at which core_rst_n leaves its capture in place
-  localparam int READBACK_HOLD_EDGE = 3;
+  // The readback control takes a start readback at the first clk_q edge D after the clk_h edge H + 2 that
+  // raises its request: D = H + 4 when H is a clk_q edge (phase 0), H + 6 otherwise (phase 1). A core_rst_n
+  // first sampled low at D or later meets a readback that has started and runs to its end.
+  localparam int READBACK_TAKE_EDGE_PHASE0 = 4;
+  localparam int READBACK_TAKE_EDGE_PHASE1 = 6;
 
   // bench timing, in ns from a rising edge
   localparam real DRIVE_DELAY = 0.1;

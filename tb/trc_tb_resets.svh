@@ -398,9 +398,9 @@
     end
   endtask
 
-  // Start a readback of 20 steps in a window at 180 with core_rst_n first sampled low at H + offset. From
-  // H + 3 the start holds the capture and the readback runs to its end with the capture's vectors; up to
-  // H + 2 the capture is discarded, the start ends with SLVERR and nothing is sent.
+  // Start a readback of 20 steps in a window at 180 with core_rst_n first sampled low at H + offset. From the
+  // edge D that takes the start, the readback runs to its end with the capture's vectors; up to D - 1 the
+  // capture is discarded, the start ends with SLVERR and nothing is sent.
   task readback_start_around_reset(input int channel, input int offset, input int phase);
     int response;
     int steps;
@@ -416,7 +416,7 @@
     u_sink.ready_mode = READY_LOW;
     u_sink.expect_readback(channel, beats);
     write_around_reset(channel_address(channel, OFFSET_CONTROL), COMMAND_READBACK, offset, phase, response);
-    if (offset >= READBACK_HOLD_EDGE) begin
+    if (offset >= ((phase == 0) ? READBACK_TAKE_EDGE_PHASE0 : READBACK_TAKE_EDGE_PHASE1)) begin
       expect_response(response, RESPONSE_OKAY, {"start readback ", label});
       register_check(ADDRESS_READBACK, {29'd0, 2'(channel), 1'b1}, 32'hFFFF_FFFF, {"READBACK after a start readback ", label});
       register_check(channel_address(channel, OFFSET_STATUS), 32'(STATE_READBACK), 32'hFFFF_FFFF,

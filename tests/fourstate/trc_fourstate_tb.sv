@@ -320,7 +320,7 @@ module trc_fourstate_tb;
     #1;
     case (run_kind)
       RUN_BLOCK: checked_groups = '1;
-      RUN_CORE: checked_groups = (1 << TOP_CORE) | (1 << PART_CORE);
+      RUN_CORE: checked_groups = (1 << TOP_CORE) | (1 << PART_CORE) | (1 << PART_FLAGS);
       RUN_HOST: checked_groups = (1 << TOP_HOST) | (1 << PART_FLAGS);
       default: checked_groups = (1 << TOP_STREAM);
     endcase
@@ -905,11 +905,6 @@ module trc_fourstate_tb;
         wait_core_edges(run_edges);
       end
       RUN_CORE: begin
-        // Reset the register and stream ports first. A partition whose channel holds a readback start or
-        // runs a readback ignores core_rst_n, so the readback control's hold must be known.
-        wait_core_edges(8);
-        pulse_host_reset();
-        pulse_stream_reset();
         wait_core_edges(8);
         $display("%0t ps core_rst_n alone for %0d clk_core edges", $time, CORE_RESET_EDGES);
         pulse_core_reset();
