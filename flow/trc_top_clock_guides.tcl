@@ -51,7 +51,7 @@ switch -- $::env(CLOCK_GUIDES_STEP) {
     set_global_routing_layer_adjustment M2-M5 0.25
     set_global_routing_layer_adjustment M6-M7 0.05
     pin_access
-    global_route -congestion_report_file $top_build/reports/clock_guides_congestion.rpt
+    global_route {*}$::top_route_args -congestion_report_file $top_build/reports/clock_guides_congestion.rpt
     set faults [clock_layer_faults]
     if {[llength $faults]} {
       error "clock guides: the full global route leaves inner clock nets on M2/M3: $faults"

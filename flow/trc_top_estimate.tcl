@@ -13,7 +13,7 @@ set_thread_count $::env(NUM_CORES)
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.05
 pin_access
-global_route
+global_route {*}$::top_route_args
 estimate_parasitics -global_routing -spef_file $top_build/${stage}_estimate.spef
 write_verilog -remove_cells [concat {*}[lmap tag $vt_tags {
   list TAPCELL_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag

@@ -14,7 +14,7 @@ set_thread_count $::env(NUM_CORES)
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.05
 pin_access
-global_route -congestion_report_file $top_build/reports/global_route_congestion.rpt -verbose
+global_route {*}$::top_route_args -congestion_report_file $top_build/reports/global_route_congestion.rpt -verbose
 
 # time with global route parasitics
 estimate_parasitics -global_routing

@@ -29,3 +29,9 @@ read_liberty [expr {$lib_corner eq "FF" ? $::env(CHANNEL_FAST_LIB) : $::env(CHAN
 
 # the spare-cell plan
 source [file join [file dirname [info script]] trc_top_spare_plan.tcl]
+
+# Every full global route of the top weighs wire resistance on the most critical nets. Without it, two-pin nets
+# of the evaluation read mux that cross a bank stack went round it on M2 and M3 (136 um for 47 um apart), where
+# M6 is the only horizontal layer over the SRAMs, and setup read -170 ps at the clock route stage against
+# +14 ps on the placement estimate (run 28); with it the same nets took their direct length and setup read -16 ps.
+set ::top_route_args {-critical_nets_percentage 10 -resistance_aware}
