@@ -416,3 +416,25 @@ changed a decision has a record in this folder.
      - n/a
      - n/a
      - :doc:`r27_core_reset`
+   * - 28
+     - trc_channel
+     - sign-off with core_rst_n resetting every partition again (sources as in run 22): SIGNOFF PASS (28 checks), then recorded
+     - +129.4
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 22,485
+     - 4,032.2 um2 of cells, die 79.974 x 79.92, 8.152 mW
+     - :doc:`r28_core_reset_top`
+   * - 28
+     - trc_top
+     - from synthesis with resistance-aware global routes: global route and detailed routing passed; the ECO stages and sign-off had not ended when this row was written
+     - +10.0 (global route, after repair); +17.6 (SS, hold ECO stage's extraction)
+     - n/a
+     - n/a (FF not read before sign-off)
+     - 0 at global route
+     - n/a
+     - 20,864 at synthesis
+     - n/a
+     - :doc:`r28_core_reset_top`

@@ -1,0 +1,122 @@
+Run 28: core_rst_n outcomes kept at the top, and the top laid out again
+=====================================================================
+
+Run 27's mend held a channel's partition out of ``core_rst_n`` while its
+readback start waited or its readback ran, and kept the partition's
+``overflow`` and ``mask_overflow`` through the reset. The locked four-state
+testbench (its core run pulses ``core_rst_n`` alone from power-up) then read
+the partitions' core outputs and flags as unknown: the hold register is
+cleared only by ``rst_n``, so in that run it is unknown, and so is every
+partition's reset pin. The testbench had been changed to pulse the host and
+stream resets first; that change is undone, and the RTL meets the testbench
+as it stands.
+
+Design
+------
+
+- The partitions take ``core_rst_n`` as before run 27: one register after the
+  pin, in every channel. The packer clears the capture's flags under it.
+  The partition's sources are again those of run 22.
+- The readback control keeps, for each channel, the step and word counts of
+  a capture whose readback started. It takes the copy at the request's first
+  ``clk_q`` edge (also while ``m_axis_aresetn`` holds the readback back) and
+  drops it when the readback ends or a capture starts on the channel; only
+  ``rst_n`` clears it. STATUS shows DONE from the copy once
+  ``m_axis_aresetn`` abandons the readback, STEP_COUNT and WORD_COUNT read
+  it, and a new readback starts from it. The window is the one the capture
+  latched, which ``core_rst_n`` leaves in place since run 27.
+- A start readback is refused (SLVERR) when ``core_rst_n`` is asserted at the
+  ``clk_q`` edge D that would take it: D = H + 4 when the accepting ``clk_h``
+  edge H is a ``clk_q`` edge, H + 6 otherwise. A first design without this
+  condition answered OKAY to starts whose readback then began inside the
+  reset, and the sweep of the ``core_reset`` run showed 18 or 19 of 20 beats
+  and the readback still busy when it read READBACK.
+- The register port keeps sticky STATUS copies of ``overflow`` and
+  ``mask_overflow``: a partition flag that rises sets its copy, the start
+  taken (the arm edge at which the partition shows CAPTURE) sets the copy to
+  the partition's flag, and ``s_axil_aresetn`` clears it.
+- The start capture's wait and resend around ``core_rst_n`` (run 27) stay.
+
+Tests
+-----
+
+The ``core_reset`` run's sweep of start readbacks takes D from the bench
+package (``READBACK_TAKE_EDGE_PHASE0`` = 4, ``READBACK_TAKE_EDGE_PHASE1`` = 6)
+in place of H + 3; with H + 3 the sweep failed on this RTL at L = H + 3 (both
+phases), H + 4 and H + 5 (phase 1), 20 mismatches. The partition bench's ``resets`` run now
+checks that ``core_rst_n`` clears the partition's flags in DONE (after a
+capture whose mask selects P + 9 bits, and after a lost step). The top's twelve
+runs, the partition bench, coverage and mutants of both levels and the four
+four-state runs pass on commit ``4331988``, and again in the CI run from a
+fresh clone at commit ``be11524``.
+
+Partition
+---------
+
+Rebuilt from synthesis at 6 threads: SIGNOFF PASS, 28 checks, then
+``--record`` (``runs/r28_partition_signoff.txt``). Its figures equal run 22's:
+22,485 cells at synthesis, setup +129.4 ps at SS, hold +13.0 ps at FF,
+8.152 mW, cell area 4,032.2 um2, die 79.974 x 79.92 um.
+
+Top: the global route's detours
+-------------------------------
+
+On run 27's partition views and the new RTL, the clock route stage read
+setup -170.1 ps at global route against +14.3 ps on the placement estimate
+of the same database. The worst paths were the evaluation port's read mux,
+whose cells lie in rows that cross the bank stacks. Two-pin nets of it went
+round a stack on M2 and M3 instead of crossing it on M6, the only horizontal
+layer over the SRAMs (guides of ``_09676_``: from y = 147 um up to 184 um,
+over the stack and down again, 136 um of wire for pins 47 um apart, 22 fF at
+357 ps of slew). On the same database, ``global_route
+-critical_nets_percentage 10`` alone changed nothing (-170.1 ps); with
+``-resistance_aware`` as well those nets took their direct length (47.9 um)
+and setup read -15.6 ps, with 510,612 um of wire against 524,043 and no
+overflow. Every full global route of the top now takes both options (commit
+``d1d5354``). The stage scripts run by hand on that database gave -15.6 ps
+at the clock route stage and, after the global route stage's repairs,
++10.2 ps setup and +27.7 ps hold, where run 27 had stopped with GRT-0116.
+
+Top layout
+----------
+
+Built from synthesis on run 28's partition views at 12 threads (commit
+``d1d5354``, in a build folder of its own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+   * - clock route, global route estimate
+     - -15.2
+     - +11.3
+   * - global route, after repair
+     - +10.0
+     - +43.4
+   * - detailed route, extraction at SS, before the setup ECO
+     - -22.4
+     - +50.4 (SS)
+   * - setup ECO stage, extraction at FF, before the hold repair
+     - n/a
+     - +9.3 (FF)
+   * - hold ECO stage, extraction at SS
+     - +17.6
+     - +46.6 (SS)
+
+The top synthesized to 20,864 cells (run 26: 20,274); the new RTL adds the
+kept counts (23 bits a channel) and the STATUS flag copies. Global route used
+11.8% of the derated resources with no overflow. Detailed routing took 50
+minutes, and each ECO stage about 25.
+
+Not run
+-------
+
+When this record was written, the top's shift-mode ECO stages, fill, clock
+trim, final database and GDS were still running, and the top's sign-off,
+flat timing, the clock reports, the scan flush, the top's own checks and the
+SLVT share of the top's final database had not run. At the hold ECO stage
+the top holds no SLVT cell (``scripts/vt_share.tcl``: 1,350 LVT and 24,334
+RVT cells); the partition's final database holds 3,001 SLVT cells, 10.7% of
+its logic cells (8.1% of their area).

@@ -31,30 +31,34 @@ own checks passing, and `--record` and then `--release` of each level passed
 `main` is **not signed off**. It holds the flow of release 1.3 (spare cells
 at both levels for metal-only fixes, and a top whose stages repeat byte for
 byte from one input; [runs/r21_reproducibility.rst](runs/r21_reproducibility.rst))
-and, changed after run 26, RTL that keeps a capture under readback through
-`core_rst_n` and answers OKAY only for a command that takes effect
-([runs/r27_core_reset.rst](runs/r27_core_reset.rst)). On that RTL the
-partition is signed off in development run 27 (**SIGNOFF PASS**, 28 checks,
-figures recorded), and the bench, coverage and mutants pass at both levels.
-The top has not been laid out on it: run 27's global route stage stopped with
-GRT-0116 in the reroute after `repair_design`, so `signoff/pending` lists the
-top's layout checks. The top's figures below are therefore still those of
-development run 26 (flow of commit `6872d34`, on run 22's partition), built
-from the RTL before the mend.
+and, changed after run 26, RTL that keeps a capture under readback and the
+STATUS flags through `core_rst_n` at the top, and answers OKAY only for a
+command that takes effect
+([runs/r28_core_reset_top.rst](runs/r28_core_reset_top.rst)). On that RTL
+(commit `4331988`) the bench, coverage and mutants pass at both levels and
+the four four-state runs pass, and the partition is signed off in
+development run 28 (**SIGNOFF PASS**, 28 checks, figures recorded). The top
+is being laid out in run 28 with global routes that weigh wire resistance
+(commit `d1d5354`); its layout had reached the ECO stages after detailed
+routing (setup +17.6 ps at SS on the extraction of the hold ECO stage)
+and has not been signed off, so `signoff/pending` lists the top's layout
+checks. The top's figures below are therefore still those of development
+run 26 (flow of commit `6872d34`, on run 22's partition), built from the
+RTL before the `core_rst_n` changes.
 
-| target (requirements) | limit | release 1.2 (run 20) | `main`: partition run 27; top run 26 (RTL before the `core_rst_n` mend) |
+| target (requirements) | limit | release 1.2 (run 20) | `main`: partition run 28; top run 26 (RTL before the `core_rst_n` changes) |
 |---|---|---|---|
-| clk_core period at SS, 0.63 V, 100 C, 5% OCV | 941 ps | partition: setup +136.8 ps at SS, hold +12.5 ps at FF; top: setup +17.6 ps, hold +6.0 ps; flat: setup +11.9 ps, hold +6.0 ps; across the partition pins +41.5 / +13.4 ps | partition: setup +211.9 ps, hold +12.2 ps; top: setup +22.4 ps at SS, hold +10.4 ps at FF (shift mode +7.2 ps); flat: setup +22.3 ps at SS, hold +11.8 ps at FF (shift mode +10.0 ps, +14.7 ps at SS); across the partition pins +58.2 / +11.8 ps |
-| capture throughput / readback | 544 Gb/s / 1 word per clk_q cycle | 544.1 Gb/s / 1.000 (bench) | 544.1 Gb/s / 1.000 (bench, mended RTL) |
-| partition cells at synthesis (limit 44,000) | | 22,485 | 22,429 |
+| clk_core period at SS, 0.63 V, 100 C, 5% OCV | 941 ps | partition: setup +136.8 ps at SS, hold +12.5 ps at FF; top: setup +17.6 ps, hold +6.0 ps; flat: setup +11.9 ps, hold +6.0 ps; across the partition pins +41.5 / +13.4 ps | partition: setup +129.4 ps, hold +13.0 ps; top: setup +22.4 ps at SS, hold +10.4 ps at FF (shift mode +7.2 ps); flat: setup +22.3 ps at SS, hold +11.8 ps at FF (shift mode +10.0 ps, +14.7 ps at SS); across the partition pins +58.2 / +11.8 ps |
+| capture throughput / readback | 544 Gb/s / 1 word per clk_q cycle | 544.1 Gb/s / 1.000 (bench) | 544.1 Gb/s / 1.000 (bench, RTL of commit `4331988`) |
+| partition cells at synthesis (limit 44,000) | | 22,485 | 22,485 |
 | top cells (estimate 14,000, limit 28,000) | | 20,274 at synthesis, 24,596 placed | 20,274 at synthesis, 25,345 final |
-| cell area, partition / top | | 3,946.5 / 3,737.1 um2 | 4,023.0 / 3,827.2 um2 |
-| spare cells, partition / top | 1.5% to 3% of cells, within 15 / 25 um | none | 55 clusters, 1.97%, farthest logic cell 10.2 um / 68 clusters, 98.15 um2, 2.56%, farthest logic cell 21.7 um |
+| cell area, partition / top | | 3,946.5 / 3,737.1 um2 | 4,032.2 / 3,827.2 um2 |
+| spare cells, partition / top | 1.5% to 3% of cells, within 15 / 25 um | none | 55 clusters of 13 cells, farthest logic cell 10.1 um (run 28 placement; share of the final cells not measured in run 28) / 68 clusters, 98.15 um2, 2.56%, farthest logic cell 21.7 um |
 | top hold buffers | | 1,043, of which 18 at scan inputs | 982, of which 24 at scan inputs |
-| partition outline (goal) / top outline (goal) | 6,500 / 79,000 um2 | 6,391.5 / 77,957 um2 | 6,382.9 (core sized from the synthesized area) / 77,957 um2 |
+| partition outline (goal) / top outline (goal) | 6,500 / 79,000 um2 | 6,391.5 / 77,957 um2 | 6,391.5 / 77,957 um2 |
 | routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | same |
-| SLVT share of the logic cells | 35% at most | partition 8.2%, top 0.0% (one cell), of the cell area | partition 12.2% of the cells (9.2% of the area); top 0.0% of the area, its count not measured |
-| static IR drop, partition / top share | 0.5% / 2.5% | 0.264% / 1.32% | top 1.32%; both levels pass in sign-off (partition in run 27) |
+| SLVT share of the logic cells | 35% at most | partition 8.2%, top 0.0% (one cell), of the cell area | partition 10.7% of the cells (8.1% of the area, run 28 final); top 0 cells (0.0%) at run 28's hold ECO stage, its final database not measured |
+| static IR drop, partition / top share | 0.5% / 2.5% | 0.264% / 1.32% | top 1.32%; both levels pass in sign-off (partition in run 28) |
 | insertion delay from the block pin, SS | 595 ps clk_core, 714 ps clk_h and clk_q | 452.4 / 450.3 / 449.3 ps | 433.5 / 426.5 / 426.7 ps |
 | clock skew within each clock, across partitions and top | 100 ps | 90.7 / 81.5 / 81.0 ps at SS, 66.2 / 47.9 / 50.3 ps at FF | 91.9 / 71.9 / 71.9 ps at SS, 66.6 / 46.9 / 48.4 ps at FF (shift mode `scan_clk` 93.1 / 67.5 ps) |
 | cross-ratio arrival difference | 100 ps | 86.1 ps at SS, 57.7 ps at FF | 81.7 ps at SS (shift mode 82.9), 54.3 ps at FF |
@@ -66,18 +70,20 @@ Earlier releases, their rebuild commands and their figures:
 
 ## Open
 
-- The top is not laid out on the RTL with the `core_rst_n` mend: run 27's
-  global route stage stopped with GRT-0116 in its incremental reroute after
-  `repair_design` (267 buffers for 143 slew violations), after a first route
-  without overflow that read setup -126.7 ps on the evaluation port's read
-  data. The cause is not found. Until the top is laid out and signed off,
-  `signoff/pending` lists its layout checks, and flat timing, the clock
-  reports, the scan flush, the top's own checks and its SLVT share by count
-  are not measured on `main`.
-- The interface rule that a start readback holds its capture from edge H + 3
-  and that a start capture met by `core_rst_n` is sent again after the
-  release is checked in RTL simulation only; the gate-level runs of the
-  top's sign-off have not run on the mended RTL.
+- The top is not signed off on the RTL of commit `4331988`. Run 27's global
+  route had sent two-pin nets of the evaluation read mux round the bank
+  stacks on M2 and M3 (setup -170 ps at global route against +14 ps on the
+  placement estimate); the top's global routes now weigh wire resistance on
+  the critical nets, and run 28's top passed global route (setup +10.0 ps,
+  hold +43.4 ps) and detailed routing. Its last stages, its sign-off, flat
+  timing, the clock reports, the scan flush, the top's own checks and its
+  SLVT share by count on the final database had not run when these figures
+  were written; `signoff/pending` lists the top's layout checks.
+- The start readback rule (refused with SLVERR when `core_rst_n` is
+  asserted at the `clk_q` edge D that takes it, H + 4 or H + 6 by the phase
+  of H) and the resend of a start capture met by `core_rst_n` are checked in
+  RTL simulation only; the gate-level runs of the top's sign-off have not
+  run on this RTL.
 - Release 1.3 is not signed off: the release run from a fresh clone of the
   released commit (`make signoff`), its `--record` and `--release`, and the
   repeat from a second clone that shows the rebuild bit for bit have not been
@@ -129,7 +135,9 @@ floorplan, scan and spare check (and that check's failure on a broken
 database), the Vt share check on that database (and its failure on a copy
 with 40% of the cells in SLVT), `signoff run --early` on that database, and
 `signoff run --early` on the top's synthesized netlist. It passed in a fresh
-clone with an empty HOME at commit `70de5a5` in 728 s on 8 cores.
+clone with an empty HOME, with the locked files in place, at commit
+`be11524` in 15.5 minutes on 8 cores at the lowest priority beside a
+12-thread layout run.
 
 `make signoff` rebuilds both levels from the sources (partition at 6 threads,
 top at 12, the counts at which the flow repeats) and runs the sign-off of each
