@@ -429,10 +429,10 @@ changed a decision has a record in this folder.
      - :doc:`r28_core_reset_top`
    * - 28
      - trc_top
-     - from synthesis with resistance-aware global routes: global route and detailed routing passed; the ECO stages and sign-off had not ended when this row was written
+     - from synthesis with resistance-aware global routes: final database and GDS; sign-off passed every check it reached, drc, levels, goals and record had not ended; flat timing passes
      - +10.0 (global route, after repair); +17.6 (SS, hold ECO stage's extraction)
      - n/a
-     - n/a (FF not read before sign-off)
+     - +9.3 (FF, flat)
      - 0 at global route
      - n/a
      - 20,864 at synthesis

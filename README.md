@@ -38,13 +38,14 @@ command that takes effect
 (commit `4331988`) the bench, coverage and mutants pass at both levels and
 the four four-state runs pass, and the partition is signed off in
 development run 28 (**SIGNOFF PASS**, 28 checks, figures recorded). The top
-is being laid out in run 28 with global routes that weigh wire resistance
-(commit `d1d5354`); its layout had reached the ECO stages after detailed
-routing (setup +17.6 ps at SS on the extraction of the hold ECO stage)
-and has not been signed off, so `signoff/pending` lists the top's layout
-checks. The top's figures below are therefore still those of development
-run 26 (flow of commit `6872d34`, on run 22's partition), built from the
-RTL before the `core_rst_n` changes.
+was laid out in run 28 from synthesis with global routes that weigh wire
+resistance (commit `d1d5354`). Its sign-off on the final database had passed
+every check but `drc`, `levels`, `goals` and `record`, which had not ended
+when this landed (they stay in `signoff/pending`); flat timing passed at both
+corners in both modes (setup +17.6 ps at SS, hold +9.3 ps at FF). The table's
+top figures are still those of development run 26 (flow of commit
+`6872d34`, on run 22's partition, RTL before the `core_rst_n` changes),
+except where a cell names run 28.
 
 | target (requirements) | limit | release 1.2 (run 20) | `main`: partition run 28; top run 26 (RTL before the `core_rst_n` changes) |
 |---|---|---|---|
@@ -57,7 +58,7 @@ RTL before the `core_rst_n` changes.
 | top hold buffers | | 1,043, of which 18 at scan inputs | 982, of which 24 at scan inputs |
 | partition outline (goal) / top outline (goal) | 6,500 / 79,000 um2 | 6,391.5 / 77,957 um2 | 6,391.5 / 77,957 um2 |
 | routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | same |
-| SLVT share of the logic cells | 35% at most | partition 8.2%, top 0.0% (one cell), of the cell area | partition 10.7% of the cells (8.1% of the area, run 28 final); top 0 cells (0.0%) at run 28's hold ECO stage, its final database not measured |
+| SLVT share of the logic cells | 35% at most | partition 8.2%, top 0.0% (one cell), of the cell area | partition 10.7% of the cells (8.1% of the area, run 28 final); top 1 cell of 25,712 (0.0%, run 28 final) |
 | static IR drop, partition / top share | 0.5% / 2.5% | 0.264% / 1.32% | top 1.32%; both levels pass in sign-off (partition in run 28) |
 | insertion delay from the block pin, SS | 595 ps clk_core, 714 ps clk_h and clk_q | 452.4 / 450.3 / 449.3 ps | 433.5 / 426.5 / 426.7 ps |
 | clock skew within each clock, across partitions and top | 100 ps | 90.7 / 81.5 / 81.0 ps at SS, 66.2 / 47.9 / 50.3 ps at FF | 91.9 / 71.9 / 71.9 ps at SS, 66.6 / 46.9 / 48.4 ps at FF (shift mode `scan_clk` 93.1 / 67.5 ps) |
@@ -70,15 +71,11 @@ Earlier releases, their rebuild commands and their figures:
 
 ## Open
 
-- The top is not signed off on the RTL of commit `4331988`. Run 27's global
-  route had sent two-pin nets of the evaluation read mux round the bank
-  stacks on M2 and M3 (setup -170 ps at global route against +14 ps on the
-  placement estimate); the top's global routes now weigh wire resistance on
-  the critical nets, and run 28's top passed global route (setup +10.0 ps,
-  hold +43.4 ps) and detailed routing. Its last stages, its sign-off, flat
-  timing, the clock reports, the scan flush, the top's own checks and its
-  SLVT share by count on the final database had not run when these figures
-  were written; `signoff/pending` lists the top's layout checks.
+- The top is not signed off on the RTL of commit `4331988`: run 28's top
+  sign-off had not finished `drc`, `levels`, `goals` and `record` when this
+  landed, and the flat clock reports, the scan flush and the top's own
+  checks (bank current, hold buffers, power breakdown, floorplan) have not
+  run on run 28's final database.
 - The start readback rule (refused with SLVERR when `core_rst_n` is
   asserted at the `clk_q` edge D that takes it, H + 4 or H + 6 by the phase
   of H) and the resend of a start capture met by `core_rst_n` are checked in
