@@ -429,12 +429,12 @@ changed a decision has a record in this folder.
      - :doc:`r28_core_reset_top`
    * - 28
      - trc_top
-     - from synthesis with resistance-aware global routes: final database and GDS; sign-off passed every check it reached, drc, levels, goals and record had not ended; flat timing passes
-     - +10.0 (global route, after repair); +17.6 (SS, hold ECO stage's extraction)
-     - n/a
-     - +9.3 (FF, flat)
-     - 0 at global route
-     - n/a
-     - 20,864 at synthesis
-     - n/a
+     - from synthesis with resistance-aware global routes, on run 28's partition: SIGNOFF PASS (30 checks) after --record; every own check passes
+     - +17.6 (top), +17.6 (flat)
+     - 0
+     - +9.3 (FF, top), +8.9 (FF shift, top), +9.3 (FF, flat)
+     - 0
+     - 0
+     - 20,848 at synthesis, 25,712 final
+     - 3,893.1 um2 of cells, own power 6.681 mW
      - :doc:`r28_core_reset_top`

@@ -105,7 +105,7 @@ Built from synthesis on run 28's partition views at 12 threads (commit
      - +17.6
      - +46.6 (SS)
 
-The top synthesized to 20,864 cells (run 26: 20,274); the new RTL adds the
+The top synthesized to 20,848 cells (20,864 instances with the 16 macros; run 26: 20,274); the new RTL adds the
 kept counts (23 bits a channel) and the STATUS flag copies. Global route used
 11.8% of the derated resources with no overflow. Detailed routing took 50
 minutes, and each ECO stage about 25.
@@ -114,23 +114,68 @@ Final database and sign-off
 ---------------------------
 
 The final database and GDS were written at 01:58 (shift ECO stages, fill and
-clock trim passed; setup +17.6 ps at SS on the final extraction). The top
-holds 1 SLVT cell of 25,712 logic cells (``scripts/vt_share.tcl``), the
-partition 3,001 of 28,025 (10.7%). Flat timing (both netlists and SPEFs):
-func SS setup +17.6 / hold +15.8 ps, func FF setup +165.0 / hold +9.3 ps,
-shift SS hold +15.8 ps, shift FF hold +9.3 ps, all passing. The top's
-``signoff run`` on the final database passed every check it had reached
-(lock, size, equiv, structure, crossings, bench, design, coverage, grid,
-gatesim, placement, parasitics, electrical, slack, corners, rtl, macros,
-power, lvs, exceptions, clocks, constrained, sdc, mutants, ir, routing); each
-of those was reported FAIL only because its pending row no longer had a
-failure under it. ``drc``, ``levels``, ``goals`` and ``record`` had not ended
-when this record was written.
+clock trim passed; setup +17.6 ps at SS on the final extraction). The top's
+``signoff run`` on the final database, with ``--record``, passed every check;
+it wrote the top's figures to ``runs/signoff.csv`` and reported FAIL only on
+the four pending rows (drc, levels, goals, record) that had nothing left to
+fail under them. With the rows removed, a second ``signoff run`` of the same
+database ended in **SIGNOFF PASS** (30 checks, ``record`` comparing the new
+figures; ``runs/r28_top_signoff.txt``). A first run of the same database at
+the end of the layout session had been cut off by the session's end after
+``routing``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - run 28
+     - run 26
+   * - setup, func SS
+     - +17.6 ps (evaluation port read mux to ``eval_rsp_rdata``)
+     - +22.4 ps
+   * - hold, func FF / shift FF
+     - +9.3 ps (``map_enable`` to a probe-map SRAM address) / +8.9 ps (``s_axil_wdata[22]``)
+     - +10.4 / +7.2 ps
+   * - cells at synthesis / own cells final
+     - 20,848 / 25,712
+     - 20,274 / 25,345
+   * - cell area
+     - 3,893.1 um2
+     - 3,827.2 um2
+   * - wire length
+     - 453,421 um
+     - 465,622 um
+   * - IR drop (VDD / VSS)
+     - 1.32% / 1.03%
+     - 1.32%
+   * - power, all / top's own cells (TT, workload)
+     - 127.17 / 6.681 mW
+     - 127.07 / 6.580 mW
+
+Flat timing (both netlists and SPEFs; ``runs/r28_flat_excerpt.txt``): func SS
+setup +17.6 / hold +15.8 ps, func FF setup +165.0 / hold +9.3 ps, shift SS
+hold +15.8 ps, shift FF hold +9.3 ps, across the partition pins setup +27.1
+ps at SS (run 26: +58.2; from the scan input port ``scan_in[14]`` into
+the scan input of one ``clk_q`` flop of ``u_ch3``, timed in the functional
+mode; the worst data path into a partition's ``clk_core`` flops reads +45.8
+ps) and hold +11.9 ps at FF. Flat clock reports, all
+passing: insertion 445.8 / 440.8 / 440.1 ps at SS (``clk_core``, ``clk_h``,
+``clk_q``); skew 90.1 / 74.4 / 71.2 ps at SS and 62.6 / 48.8 / 42.9 ps at FF;
+shift mode ``scan_clk`` 90.9 ps at SS, 63.1 at FF; cross-ratio 76.5 ps at SS
+(shift 77.2), 51.5 ps at FF.
+
+The project's own checks on both final databases pass
+(``runs/r28_own_checks.txt``): scan flush 3 of 3 chains (partition) and 15 of
+15 (top); floorplan checks (partition, and 62 of the top); spares 1.97% of
+the partition's cell area within 11.4 um of every logic cell and 2.52% of the
+top's within 24.3 um; SLVT 10.7% of the partition's cells (3,001 of 28,025)
+and 1 of the top's 25,712; bank stacks at most 0.92% drop (18.55 mA each,
+estimate); 778 top hold buffers, 22 of them at scan inputs (run 26: 982 and
+24); the power breakdown reconciles with both reports within 0.5%.
 
 Not run
 -------
 
-The end of the top's sign-off (drc, levels, goals, record), its
-``--record``, the flat clock reports, the scan flush and the top's own checks
-(bank current, hold buffers, power breakdown, final floorplan) on run 28's
-final database.
+``--release`` of either level, and a build of both levels from a fresh clone
+in one ``make signoff``: run 28's partition and top were built in one folder
+from synthesis, but in separate make calls.

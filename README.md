@@ -13,7 +13,7 @@ times) and a top (`trc_top`) with 12 SRAMs.
 
 <img src="doc/images/trc_top_cells.png" width="560" alt="Placed trc_top with the partitions' cells">
 
-*The final top of development run 26 (flow of commit `6872d34`, on the RTL before the `core_rst_n` mend, not signed off), 375.5 x 207.6 um: the top's cells (blue) around
+*The final top of development run 28 (flow of commit `d1d5354`, RTL of commit `4331988`, signed off), 375.5 x 207.6 um: the top's cells (blue) around
 the probe-map SRAMs and bank stacks (orange), and the four partitions along
 the south edge with the partition's own cells drawn in each copy (`make
 top-picture`, from both levels' final databases).*
@@ -28,73 +28,71 @@ own checks passing, and `--record` and then `--release` of each level passed
 ([runs/r20_release.rst](runs/r20_release.rst)). Releases 1.0 (run 14) and
 1.1 (run 16) are signed off too ([doc/releases.rst](doc/releases.rst)).
 
-`main` is **not signed off**. It holds the flow of release 1.3 (spare cells
-at both levels for metal-only fixes, and a top whose stages repeat byte for
-byte from one input; [runs/r21_reproducibility.rst](runs/r21_reproducibility.rst))
-and, changed after run 26, RTL that keeps a capture under readback and the
-STATUS flags through `core_rst_n` at the top, and answers OKAY only for a
-command that takes effect
-([runs/r28_core_reset_top.rst](runs/r28_core_reset_top.rst)). On that RTL
-(commit `4331988`) the bench, coverage and mutants pass at both levels and
-the four four-state runs pass, and the partition is signed off in
-development run 28 (**SIGNOFF PASS**, 28 checks, figures recorded). The top
-was laid out in run 28 from synthesis with global routes that weigh wire
-resistance (commit `d1d5354`). Its sign-off on the final database had passed
-every check but `drc`, `levels`, `goals` and `record`, which had not ended
-when this landed (they stay in `signoff/pending`); flat timing passed at both
-corners in both modes (setup +17.6 ps at SS, hold +9.3 ps at FF). The table's
-top figures are still those of development run 26 (flow of commit
-`6872d34`, on run 22's partition, RTL before the `core_rst_n` changes),
-except where a cell names run 28.
+`main` holds the flow of release 1.3 (spare cells at both levels for
+metal-only fixes, and a top whose stages repeat byte for byte from one input;
+[runs/r21_reproducibility.rst](runs/r21_reproducibility.rst)) and, since
+commit `4331988`, RTL that keeps a capture under readback and the STATUS
+flags through `core_rst_n` at the top, and answers OKAY only for a command
+that takes effect. On that RTL the bench, coverage and mutants pass at both
+levels and the four four-state runs pass. Development run 28 laid both levels
+out again from synthesis (the top with global routes that weigh wire
+resistance, commit `d1d5354`), and both end in **SIGNOFF PASS**: the
+partition with 28 checks, the top with 30, each after `--record` wrote its
+figures to `runs/signoff.csv`; every one of the project's own checks passes
+on both final databases
+([runs/r28_core_reset_top.rst](runs/r28_core_reset_top.rst)). Run 28 is a
+development run, not a release (see Open). The figures below come from run
+28's sign-off runs and own checks: both levels were built from a checkout of
+commit `d1d5354`, and signed off with the pending list and
+`runs/signoff.csv` of the commit that records run 28's top (later commits
+change no source, flow or constraint).
 
-| target (requirements) | limit | release 1.2 (run 20) | `main`: partition run 28; top run 26 (RTL before the `core_rst_n` changes) |
+| target (requirements) | limit | release 1.2 (run 20) | `main`: run 28, both levels signed off |
 |---|---|---|---|
-| clk_core period at SS, 0.63 V, 100 C, 5% OCV | 941 ps | partition: setup +136.8 ps at SS, hold +12.5 ps at FF; top: setup +17.6 ps, hold +6.0 ps; flat: setup +11.9 ps, hold +6.0 ps; across the partition pins +41.5 / +13.4 ps | partition: setup +129.4 ps, hold +13.0 ps; top: setup +22.4 ps at SS, hold +10.4 ps at FF (shift mode +7.2 ps); flat: setup +22.3 ps at SS, hold +11.8 ps at FF (shift mode +10.0 ps, +14.7 ps at SS); across the partition pins +58.2 / +11.8 ps |
-| capture throughput / readback | 544 Gb/s / 1 word per clk_q cycle | 544.1 Gb/s / 1.000 (bench) | 544.1 Gb/s / 1.000 (bench, RTL of commit `4331988`) |
+| clk_core period at SS, 0.63 V, 100 C, 5% OCV | 941 ps | partition: setup +136.8 ps at SS, hold +12.5 ps at FF; top: setup +17.6 ps, hold +6.0 ps; flat: setup +11.9 ps, hold +6.0 ps; across the partition pins +41.5 / +13.4 ps | partition: setup +129.4 ps, hold +13.0 ps; top: setup +17.6 ps at SS, hold +9.3 ps at FF (shift mode +8.9 ps); flat: setup +17.6 ps at SS, hold +9.3 ps at FF (shift mode +9.3 ps, +15.8 ps at SS); across the partition pins +27.1 / +11.9 ps |
+| capture throughput / readback | 544 Gb/s / 1 word per clk_q cycle | 544.1 Gb/s / 1.000 (bench) | 544.1 Gb/s / 1.000 (bench) |
 | partition cells at synthesis (limit 44,000) | | 22,485 | 22,485 |
-| top cells (estimate 14,000, limit 28,000) | | 20,274 at synthesis, 24,596 placed | 20,274 at synthesis, 25,345 final |
-| cell area, partition / top | | 3,946.5 / 3,737.1 um2 | 4,032.2 / 3,827.2 um2 |
-| spare cells, partition / top | 1.5% to 3% of cells, within 15 / 25 um | none | 55 clusters of 13 cells, farthest logic cell 10.1 um (run 28 placement; share of the final cells not measured in run 28) / 68 clusters, 98.15 um2, 2.56%, farthest logic cell 21.7 um |
-| top hold buffers | | 1,043, of which 18 at scan inputs | 982, of which 24 at scan inputs |
+| top cells (estimate 14,000, limit 28,000) | | 20,274 at synthesis, 24,596 placed | 20,848 at synthesis, 25,712 final |
+| cell area, partition / top | | 3,946.5 / 3,737.1 um2 | 4,032.2 / 3,893.1 um2 |
+| spare cells, partition / top | 1.5% to 3% of cells, within 15 / 25 um | none | 55 clusters of 13 cells, 1.97%, farthest logic cell 11.4 um / 68 clusters, 2.52%, farthest logic cell 24.3 um (of the cell area) |
+| top hold buffers | | 1,043, of which 18 at scan inputs | 778, of which 22 at scan inputs |
 | partition outline (goal) / top outline (goal) | 6,500 / 79,000 um2 | 6,391.5 / 77,957 um2 | 6,391.5 / 77,957 um2 |
 | routing layers | partition M1 to M6, top M1 to M7 | partition M2 to M6, top M2 to M7 | same |
-| SLVT share of the logic cells | 35% at most | partition 8.2%, top 0.0% (one cell), of the cell area | partition 10.7% of the cells (8.1% of the area, run 28 final); top 1 cell of 25,712 (0.0%, run 28 final) |
-| static IR drop, partition / top share | 0.5% / 2.5% | 0.264% / 1.32% | top 1.32%; both levels pass in sign-off (partition in run 28) |
-| insertion delay from the block pin, SS | 595 ps clk_core, 714 ps clk_h and clk_q | 452.4 / 450.3 / 449.3 ps | 433.5 / 426.5 / 426.7 ps |
-| clock skew within each clock, across partitions and top | 100 ps | 90.7 / 81.5 / 81.0 ps at SS, 66.2 / 47.9 / 50.3 ps at FF | 91.9 / 71.9 / 71.9 ps at SS, 66.6 / 46.9 / 48.4 ps at FF (shift mode `scan_clk` 93.1 / 67.5 ps) |
-| cross-ratio arrival difference | 100 ps | 86.1 ps at SS, 57.7 ps at FF | 81.7 ps at SS (shift mode 82.9), 54.3 ps at FF |
-| power in the workload (TT), partition / top's own | | 8.145 / 6.623 mW | 8.152 / 6.580 mW |
-| four-state run, scan flush through every chain | pass | pass (4 runs); partition 3 of 3, top 15 of 15 | same RTL; partition 3 of 3, top 15 of 15 |
+| SLVT share of the logic cells | 35% at most | partition 8.2%, top 0.0% (one cell), of the cell area | partition 10.7% of the cells (8.1% of the area); top 1 cell of 25,712 (0.0%) |
+| static IR drop, partition / top share | 0.5% / 2.5% | 0.264% / 1.32% | 0.264% / 1.32% |
+| insertion delay from the block pin, SS | 595 ps clk_core, 714 ps clk_h and clk_q | 452.4 / 450.3 / 449.3 ps | 445.8 / 440.8 / 440.1 ps |
+| clock skew within each clock, across partitions and top | 100 ps | 90.7 / 81.5 / 81.0 ps at SS, 66.2 / 47.9 / 50.3 ps at FF | 90.1 / 74.4 / 71.2 ps at SS, 62.6 / 48.8 / 42.9 ps at FF (shift mode `scan_clk` 90.9 / 63.1 ps) |
+| cross-ratio arrival difference | 100 ps | 86.1 ps at SS, 57.7 ps at FF | 76.5 ps at SS (shift mode 77.2), 51.5 ps at FF |
+| power in the workload (TT), partition / top's own | | 8.145 / 6.623 mW | 8.152 / 6.681 mW |
+| four-state run, scan flush through every chain | pass | pass (4 runs); partition 3 of 3, top 15 of 15 | pass (4 runs); partition 3 of 3, top 15 of 15 |
 
 Earlier releases, their rebuild commands and their figures:
 [doc/releases.rst](doc/releases.rst). Every run: [runs/index.rst](runs/index.rst).
 
 ## Open
 
-- The top is not signed off on the RTL of commit `4331988`: run 28's top
-  sign-off had not finished `drc`, `levels`, `goals` and `record` when this
-  landed, and the flat clock reports, the scan flush and the top's own
-  checks (bank current, hold buffers, power breakdown, floorplan) have not
-  run on run 28's final database.
 - The start readback rule (refused with SLVERR when `core_rst_n` is
   asserted at the `clk_q` edge D that takes it, H + 4 or H + 6 by the phase
   of H) and the resend of a start capture met by `core_rst_n` are checked in
-  RTL simulation only; the gate-level runs of the top's sign-off have not
-  run on this RTL.
+  RTL simulation and in the sign-off's zero-delay gate-level runs of the
+  synthesized and final netlists (`core_reset` test, four seeds each); no
+  simulation with cell delays checks them.
 - Release 1.3 is not signed off: the release run from a fresh clone of the
   released commit (`make signoff`), its `--record` and `--release`, and the
   repeat from a second clone that shows the rebuild bit for bit have not been
-  run. Run 26's top was built in folders
-  that carried earlier runs' stages forward (run 22's up to the spares
-  stage), not in one build from synthesis.
-- Against release 1.2's margins (issue targets, not limits), run 26 meets
-  every figure in the functional mode; in scan shift mode the flat skew of
-  `scan_clk` reads 93.1 ps at SS against 92 (the `clk_core` tree through the
-  scan clock port, 11 ps more insertion; release 1.2: 90.7 ps). The clock
-  trim estimates the functional skew only.
-- Targets missed after three attempts: synthesis 20,274 cells (18,000): the
-  kit's scan flops have only QN; top cell area 3,737.1 um2 in release 1.2
-  (3,550), before the spare cells; top power 6.623 mW in release 1.2 (6.08).
+  run. Run 28 built each level from synthesis in one build folder, in
+  separate make calls; no `--release` run was made.
+- Release 1.3 is to hold release 1.2's margins (targets, not limits): run
+  28 meets each of them, closest to the bound the top's own power (6.681 mW
+  against 6.70), the flat skew at SS of `clk_core` (90.1 ps against 92) and
+  of `scan_clk` in shift mode (90.9 ps; run 26: 93.1), and the top's hold at
+  FF in shift mode (+8.9 ps against +5.0). The clock trim estimates the
+  functional skew only.
+- Targets missed after three attempts: synthesis 20,274 cells (18,000;
+  run 28: 20,848, with the kept counts and flag copies of the `core_rst_n`
+  RTL): the kit's scan flops have only QN; top cell area 3,737.1 um2 in
+  release 1.2 (3,550), before the spare cells (run 28: 3,893.1 with them);
+  top power 6.623 mW in release 1.2 (6.08; run 28: 6.681).
 - Weaknesses of the flow: the top's leaf trim and clock trim swap clock
   buffers to a slower Vt without reading the clock pins' slew; the leaf
   balance at global route reads long clock wires late (the banks' gated
