@@ -201,7 +201,9 @@ below, counted from that copy's mean register arrival.
      - 16 ``clk_core`` cycles
      - Assert it alone at any time. A start capture that it meets waits
        for the release. A start readback ends with SLVERR when it is
-       asserted at the ``clk_q`` edge that would take the start.
+       sampled low at the ``clk_core`` edge before the ``clk_q`` edge
+       that takes the start (interface description, section Register
+       map, CONTROL bits).
    * - ``s_axil_aresetn``
      - ``clk_h``
      - 4 ``clk_h`` cycles

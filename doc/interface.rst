@@ -207,12 +207,16 @@ SLVERR and does nothing.
   a start readback waits for its release. When the readback ends, the channel
   is IDLE.
 * A start readback takes its channel's capture at the first ``clk_q`` edge D
-  after edge H + 2, where H is the ``clk_h`` edge that accepts the write (the
-  later of AW and W): D is H + 4 when H is a ``clk_q`` edge, and H + 6
-  otherwise. When ``core_rst_n`` is sampled low at edge D - 1, the start ends
-  with SLVERR and does nothing. A ``core_rst_n`` first sampled low at D or
-  later leaves the capture in place, and the readback runs to its end, also
-  when ``m_axis_aresetn`` holds its start back.
+  after edge H + 2, where H is the ``clk_h`` edge at which the port takes the
+  write: the later of the edge that accepts it (the later of AW and W) and the
+  R handshake of a read that the port is still answering. D is H + 4 when H is
+  a ``clk_q`` edge, and H + 6 otherwise. When ``core_rst_n`` is sampled low at
+  edge D - 1, the start ends with SLVERR and does nothing. A ``core_rst_n``
+  first sampled low at D or later leaves the capture in place, and the
+  readback runs to its end. A start that ``m_axis_aresetn`` holds back keeps
+  the capture from D in the same way, and is decided at the first ``clk_q``
+  edge R that samples ``m_axis_aresetn`` high, with R - 1 in place of D - 1.
+  When it then ends with SLVERR, the capture stays in DONE.
 
 Writes to MAP_LENGTH, WINDOW_BASE, WINDOW_LENGTH and to the probe map, and
 reads of the probe map, end with SLVERR while the channel is in CAPTURE (a read

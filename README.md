@@ -71,10 +71,13 @@ Earlier releases, their rebuild commands and their figures:
 
 ## Open
 
-- The start readback rule (refused with SLVERR when `core_rst_n` is
-  asserted at the `clk_q` edge D that takes it, H + 4 or H + 6 by the phase
-  of H) and the resend of a start capture met by `core_rst_n` are checked in
-  RTL simulation and in the sign-off's zero-delay gate-level runs of the
+- The start readback rule for `core_rst_n` (interface description, section
+  Register map, CONTROL bits) is checked for starts that the port takes at
+  once, with `core_rst_n` swept around D, and for one start that
+  `m_axis_aresetn` holds back while a `core_rst_n` pulse ends before R - 1.
+  No test takes a start behind a read or one refused at R - 1. The checked
+  cases and the resend of a start capture met by `core_rst_n` run in RTL
+  simulation and in the sign-off's zero-delay gate-level runs of the
   synthesized and final netlists (`core_reset` test, four seeds each); no
   simulation with cell delays checks them.
 - Release 1.3 is not signed off: the release run from a fresh clone of the
